@@ -1,0 +1,2 @@
+source $::env(LAYOUT_STAGE)
+check_run $::env(LAYOUT_CHECKS)
