@@ -19,7 +19,9 @@ module tcb_reset_sync (
         end
     end
 
-    // shift mode takes the pin directly, so the chains see no asynchronous flop
-    assign reset_n_out = test_mode ? reset_n_in : stage_2;
+    // Shift mode takes the pin directly, so the chains see no asynchronous flop.
+    // An OR rather than a mux: stage_2 is cleared whenever the pin is low, and a mux
+    // would let synthesis add a consensus term that keeps the pin live in func mode.
+    assign reset_n_out = stage_2 | (test_mode & reset_n_in);
 
 endmodule
