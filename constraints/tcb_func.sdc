@@ -28,10 +28,6 @@ set_input_delay {*}$apb_edge -max 4500 [get_ports {apb_psel apb_penable apb_pwri
 set_output_delay {*}$apb_edge -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb_edge -max 4500 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
-# the APB master shares presetn and is in reset itself when presetn asserts, so the moment at
-# which apb_pready falls carries no requirement against pclk. The reset bound still holds presetn.
-set_false_path -setup -from [get_ports presetn] -to [get_ports apb_pready]
-
 # scan pins
 # the chains do not shift in functional operation and the tester holds scan_in still, so one
 # core period bounds these ports. Shift mode times them against the tester's clock.
