@@ -179,7 +179,8 @@ Verdict
    * - 5
      - EF
    * - 6, 7
-     - reserved, treated as default
+     - reserved; metered, counted and never dropped like the default PHB,
+       and reported in the verdict as stored
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +237,8 @@ refresh of one meter bucket, or a meter or counter command. Slots are grouped
 into refresh intervals of 8,192 slots (interval *k* is slots 8,192\ *k* to
 8,192\ *k* + 8,191), and into command intervals of 4,096 slots.
 
-For a slot in which no descriptor is accepted, the slice takes, in order:
+For a slot that is not reserved (below) and in which no descriptor is
+accepted, the slice takes, in order:
 
 1. the refresh of the current refresh interval, if it has not been done yet,
 2. a waiting meter or counter command,
@@ -248,7 +250,9 @@ A slot is reserved, and ``desc_ready`` is low in its first cycle, when
   done yet, or
 * its number is 2,047 modulo 4,096 and a meter or counter command is waiting.
 
-A reserved slot then carries that refresh or command. So under full traffic
+A reserved slot carries what it is reserved for, even when the other is
+also due. The two kinds of reserved slot never coincide, since 8,191 modulo
+4,096 is 4,095. So under full traffic
 the refresh takes the last slot of each refresh interval, and a meter or
 counter command waits at most 4,096 slots. Profile, template, BA map, rewrite
 and control commands take no slot (see Table commands).
@@ -647,6 +651,11 @@ A meter write replaces the bucket's word in these steps, all in one slot:
 4. clamp TC to ``burst(CBS)`` and TP to ``burst(PBS)`` of the new bursts,
 5. set LAST to the slot's tick. The staged LAST is ignored.
 
+The core copies the staged command when it takes the request, within
+three ``pclk`` cycles of the ``COMMAND`` write, so a write to ``INDEX`` or
+``DATA0`` to ``DATA7`` while a command is busy affects only the next command.
+A command that ends with ``error`` leaves ``READ0`` to ``READ7`` unchanged.
+
 A meter read returns the word as the bucket's last operation left it, with
 no refill. A counter read and clear returns the word and leaves zero in it.
 Writes of the other tables replace the word as staged.
@@ -719,7 +728,9 @@ and after power-up unknown. Meter words should be written with the
 replace-tokens bit set.
 
 During a core reset, ``core_reset`` in ``STATUS`` is set, and ``COMMAND``
-writes are refused. A command that is busy when the core reset is seen ends
+writes are refused. After an APB reset ``core_reset`` reads as set until the
+``pclk`` synchronizer has seen the core running, which takes two ``pclk``
+cycles, so a ``COMMAND`` write in those cycles is refused. A command that is busy when the core reset is seen ends
 with ``error``, and it may or may not have taken effect. After a core reset
 the core takes a new request only once it has seen the request low.
 

@@ -1,0 +1,46 @@
+{
+  "top": "tcb",
+  "files": [
+    "rtl/tcb_pkg.sv",
+    "rtl/tcb_sram_256x32.sv",
+    "rtl/tcb_sram_64x256.sv",
+    "rtl/tcb_sram_256x128.sv",
+    "rtl/tcb_sram_256x64.sv",
+    "rtl/tcb_sram_128x64.sv",
+    "rtl/tcb_clock_gate.sv",
+    "rtl/tcb_sync.sv",
+    "rtl/tcb_reset_sync.sv",
+    "rtl/tcb_apb.sv",
+    "rtl/tcb_command_port.sv",
+    "rtl/tcb_host.sv",
+    "rtl/tcb_rule_match.sv",
+    "rtl/tcb_classifier.sv",
+    "rtl/tcb_meter_gather.sv",
+    "rtl/tcb_meter.sv",
+    "rtl/tcb_counters.sv",
+    "rtl/tcb_buckets.sv",
+    "rtl/tcb_input.sv",
+    "rtl/tcb_transit.sv",
+    "rtl/tcb_slots.sv",
+    "rtl/tcb_dispatch.sv",
+    "rtl/tcb_bamap.sv",
+    "rtl/tcb_verdict.sv",
+    "rtl/tcb_verdict_fifo.sv",
+    "rtl/tcb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/tcb_model.py",
+  "macros": ["fakeram7_256x32", "fakeram7_64x256", "fakeram_256x128", "fakeram_256x64", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/tcb_func.sdc"]},
+  "goal": {"figure": "bench_mdesc_per_s", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. A second reading of the plan added
+findings S1 to S4. Each row gives the failing case, its severity, the fix
+that the specification carries, and the test or run that covers it. A row
+stays open until that test or run exists and passes. The status column names
+the run that last showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A meter write that carries a tick chosen by software makes a later
+       descriptor's color depend on whether it got the forwarded word or the
+       bank's.
+     - high
+     - A meter write is a read-modify-write in its own slot and stamps the
+       slot's tick. The whole word is forwarded.
+     - bench run ``test=meterwrite``
+     - open
+   * - R2
+     - Table commands that each take a descriptor slot drop the rate to about
+       523 M/s during a counter sweep.
+     - medium
+     - Profile, template, BA map and rewrite accesses use the free cycle of a
+       slot. Meter and counter commands take idle slots, else one slot in
+       4,096.
+     - bench run ``test=sweep``
+     - open
+   * - R3
+     - A short measuring window that holds a refresh slot reads under
+       530 M/s.
+     - medium
+     - ``mdesc_per_s`` is measured over whole refresh intervals of at least
+       32,768 cycles.
+     - bench run ``test=workload``
+     - open
+   * - R4
+     - A verdict FIFO of 9 to 11 entries cannot sustain the rate over the
+       credit loop.
+     - medium
+     - 16 entries, against 13 needed at the latency limit.
+     - bench runs ``test=workload`` and ``test=backpressure``
+     - open
+   * - R5
+     - The pre-color of a non-AF arrival mapped to an AF PHB is undefined.
+     - low
+     - The BA map entry gives the pre-color for every ``{class, dscp}``.
+     - bench run ``test=rates``
+     - open
+   * - R6
+     - A synchronous reset leaves a port open for one cycle, and registers
+       behind a closed clock gate miss the reset.
+     - high
+     - Ports are gated by the asynchronously asserted synchronized reset,
+       which is also ORed into every clock-gate enable.
+     - bench run ``test=resets``, gate-level runs from random starts, the
+       four-state run after reset
+     - open
+   * - R7
+     - A core reset during a table command has no defined outcome, and a
+       short reset can run a command twice.
+     - medium
+     - The command ends with an error and may have taken effect. ``rst_n``
+       lasts at least 50 ns.
+     - bench run ``test=resets``
+     - open
+   * - R8
+     - A coarse tick and few fraction bits make a 2 Mbit/s class impossible.
+     - medium
+     - Tick of 256 cycles, 12-bit rates from 2.07 Mbit/s to 135 Gbit/s,
+       tokens with 11 fraction bits.
+     - bench run ``test=rates``
+     - open
+   * - R9
+     - The middle third's top row and the counter column do not fit the core
+       height.
+     - high
+     - Templates stacked with a comparator strip, BA map beside the meter
+       datapath, strips free of macros along the thirds.
+     - floorplan check in CI, global route of the placed design
+     - open
+   * - R10
+     - An M6 strap width of 0.576 um is illegal, and the grid has no IR
+       headroom to trade.
+     - medium
+     - M6 straps of 0.544 um, innermost M7 straps against the reserved band.
+     - sign-off IR drop, the track table
+     - open
+   * - R11
+     - The per-cycle logic budget of 780 ps is too generous.
+     - low
+     - RTL sized to 715 ps a cycle and 565 ps after an SRAM read.
+     - placed timing at SS
+     - open
+   * - S1
+     - An APB reset while a meter write waits for its slot clears the staged
+       command, and the old command's acknowledge later meets a new request.
+     - high
+     - Staging is not reset. The core copies the command when it takes the
+       request. After an APB reset no command starts until the core side is
+       idle.
+     - bench run ``test=resets``
+     - open
+   * - S2
+     - Traffic is accepted right after a core reset, before software has
+       rewritten the tables, and is metered from stale state.
+     - high
+     - A traffic-enable bit in the core's control table, cleared by the core
+       reset, holds ``desc_ready`` low until software sets it.
+     - bench runs ``test=resets`` and ``test=commands``
+     - open
+   * - S3
+     - A meter write that keeps the tokens loses what the bucket earned since
+       its last update, and the order of refill and replacement is open.
+     - medium
+     - Refill with the old rates first, then replace rates and bursts, clamp
+       to the new bursts, stamp the tick.
+     - bench run ``test=meterwrite``
+     - open
+   * - S4
+     - A core reset of three ``pclk`` edges can end before the request has
+       dropped in the core, so the old command runs again.
+     - high
+     - ``rst_n`` lasts at least 50 ns, and the core takes a request only after
+       it has seen it low since its reset.
+     - bench run ``test=resets``
+     - open

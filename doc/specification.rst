@@ -1,0 +1,558 @@
+Specification
+=============
+
+Henan-TCB is the DiffServ traffic conditioner slice of a provider-edge access
+router. A chip carries four slices. Each slice takes one parsed descriptor
+every two core cycles from the parser, classifies it, maps it to a per-hop
+behavior (PHB), meters it, counts it, rewrites its DSCP, and returns a 32-bit
+verdict to the traffic manager in arrival order. At 1.06 GHz that is
+530 M descriptors/s. The block is one flat level, ``tcb``, in ASAP7 on a
+seven-layer stack (M1 to M7).
+
+What is seen at the ports and registers is specified in the interface
+document (see *Interface*). This document gives the structure, the derived
+sizes and margins, the floorplan and the clocking.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - input and slots
+     - ``tcb_input``, ``tcb_slots``
+     - input register, credit check, slot phase, cycle counter and tick,
+       refresh walker, slot scheduler
+   * - classifier
+     - ``tcb_classifier``, ``tcb_rule_match``
+     - subscriber profile (2x 256x32), rule template (2x 64x256), rule
+       comparators, first-match priority
+   * - behavior-aggregate map
+     - ``tcb_bamap``
+     - BA map (1x 256x32): PHB and pre-color for each ``{class, dscp}``
+   * - meter and counters
+     - ``tcb_buckets``, ``tcb_meter``, ``tcb_meter_gather``,
+       ``tcb_counters``
+     - eight meter banks (256x128) behind two gather channels, the meter
+       datapath, eight counter banks (256x64), forwarding
+   * - verdict
+     - ``tcb_verdict``, ``tcb_verdict_fifo``
+     - color, drop and PHB, DSCP rewrite (1x 128x64), 16-entry verdict
+       FIFO, credits, output register
+   * - host
+     - ``tcb_host``, ``tcb_apb``, ``tcb_command_port``, ``tcb_dispatch``
+     - APB slave and staging (``pclk``), command handshake, read holding
+       register, dispatch of commands by slot
+
+Every SRAM sits behind a wrapper of the project (``tcb_sram_256x32``,
+``tcb_sram_64x256``, ``tcb_sram_256x128``, ``tcb_sram_256x64``,
+``tcb_sram_128x64``), every clock gate behind ``tcb_clock_gate`` and every
+synchronizer behind ``tcb_sync`` or ``tcb_reset_sync``.
+
+Sizing parameter
+----------------
+
+``RULES_PER_TEMPLATE`` (4 to 8, in the RTL package) sets the number of rule
+comparators. The requirements planned about 48,000 instances. The complete
+design at the largest setting, 8, synthesizes to about 12,300 cells with
+3,700 flip-flops and 2,000 um\ :sup:`2` of standard cells (run records,
+first synthesis), a quarter of that plan, and 4 rules would take it further
+away. The setting is therefore 8, and the planned size is corrected to about
+12,300 synthesized cells. The run records give the instance count after
+layout. The design was neither padded nor cut to reach the old figure. Most
+of the difference against the plan's estimate comes from the classifier,
+which compares the template's read data directly instead of registering the
+512-bit word twice, and from the pipeline, which carries only the descriptor
+fields that later stages need.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - core
+     - ``clk``
+     - 0.943 ns (1.06 GHz)
+     - all five units, every SRAM, the core side of the command handshake
+   * - APB
+     - ``pclk``
+     - 10 ns
+     - APB slave, staging and read registers, APB side of the handshake
+
+The clocks are asynchronous. Exactly three signals cross: the request from
+``pclk`` to ``clk``, and the acknowledge and the busy level back, each
+through a two-flop synchronizer. The staged command crosses as qualified
+data: the core copies it under an enable that follows from the synchronized
+request, and the APB side copies the read holding register under an enable
+that follows from the synchronized acknowledge. The core's reset level also
+crosses into ``pclk`` through a synchronizer, which reads "core in reset"
+after an APB reset until it has seen otherwise.
+
+Each reset is asserted asynchronously and released through a reset
+synchronizer of two flops with an asynchronous clear. All other flops have a
+synchronous reset, since no ASAP7 scan flop has an asynchronous one.
+``desc_ready`` and ``verdict_valid`` are a flop ANDed with the synchronized
+``rst_n``, and ``apb_pready`` a flop ANDed with the synchronized
+``presetn``, so no port accepts a transfer from the moment its reset pin
+falls. The synchronized reset is ORed into the enable of every clock gate
+whose registers it clears.
+
+The minimum reset lengths (*Interface*, Resets) follow from the
+synchronizers. For ``rst_n``: the ``pclk`` synchronizer needs up to three
+``pclk`` edges to show the core reset, the APB side drops the request at the
+next edge, and the request's synchronizer into ``clk`` needs three ``clk``
+edges, which gives 4 x 10 ns + 3 x 0.943 ns, rounded up to 50 ns. The core
+also ignores a request that it has not seen low since its reset, which
+covers a reset that is still too short. For ``presetn``: three ``pclk``
+edges clear the APB side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 0.943 ns, ``pclk`` 10 ns, asynchronous
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` and ``pclk`` both 10 ns from the tester
+
+Pipeline and latency
+--------------------
+
+The core works in two-cycle slots, and each slot carries one operation.
+Each meter and counter bank is read in the first cycle of a slot and written
+in the second, so a read-modify-write per slot fits a single-port bank. The
+profile, template, BA map and rewrite tables are read by a descriptor in one
+cycle of its slot, and a table command uses the other cycle at the same
+stage, so such a command takes no slot.
+
+Cycle 0 is the accept cycle. A verdict is handed over at the end of
+cycle 13 when ``verdict_ready`` is high, so the latency is 13 cycles against
+the limit of 22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Stage
+   * - 0
+     - accept, credit check
+   * - 1 to 2
+     - input register, profile read and register
+   * - 3 to 4
+     - template read, rule comparators on the read data, match register
+   * - 5
+     - first-match priority, default class, class register
+   * - 6
+     - bucket operation to the meter, BA map read
+   * - 6 to 11
+     - meter bank read and gather, elapsed time and rate multiply, meter
+       loop (BA map pre-color and rewrite word read in parallel)
+   * - 12
+     - color, drop, PHB and new DSCP; FIFO write or output register
+   * - 13
+     - ``verdict_valid`` and ``verdict_data``
+
+The plan allowed 17 cycles. The classifier saves one cycle by comparing the
+template's read data directly, since the comparators fit the 565 ps that
+remain after an SRAM read, and the verdict is written into the output
+register in the cycle of its color when the register is free, which saves
+the plan's second FIFO cycle. The descriptor fields that only the verdict
+needs (handle, egress interface, DSCP) travel east through five plain
+register stages, one per slot, so no cycle carries a trip across the die
+together with logic.
+
+The meter loop is fixed by the architecture. A bucket's updated tokens must
+serve the next operation on that bucket one slot later, so select of the
+forwarded or bank state, refill, clamp to the burst, compare with the length,
+subtract and register form a loop of exactly two cycles. The rate multiply
+for state read from a bank happens in the two cycles before the loop. A
+forwarded state is at most a few slots old, so its refill is zero or one tick
+of rate, which needs a shift and no multiplier. The meter forwards the whole
+128-bit word from every operation whose write is still outstanding to every
+younger operation on the same bucket, and the counters do the same with
+their 64-bit word.
+
+Throughput and FIFO depth
+-------------------------
+
+One descriptor per slot of 2 x 0.943 ns is 530.22 M/s. The refresh takes
+one slot in 8,192 under full traffic, which leaves 530.16 M/s, and a waiting
+meter or counter command one more slot in 4,096 at most, which leaves
+530.22 x (1 - 3/8,192) = 530.03 M/s. The locked goal of 530 M/s is measured
+over whole refresh intervals of at least 32,768 cycles, since a window under
+4,762 cycles that holds a refresh slot would read below it.
+
+With latency *L* and *r* cycles of credit return, a FIFO entry is reused
+every *L* + *r* + 1 cycles, and one descriptor arrives every two cycles, so
+ceil((*L* + *r* + 1)/2) entries sustain full rate. At the limit of
+*L* = 22 with *r* = 2 that is 13, and at the design's *L* = 13 it is 8. The
+FIFO has 16, which also absorbs eight slots of back-pressure beyond the
+pipeline.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Macros
+     - Kit macro
+     - Words x bits
+     - Size (um)
+     - Power (estimate)
+   * - subscriber profile
+     - 2
+     - ``fakeram7_256x32``
+     - 256 x 32
+     - 8.36 x 42.0
+     - 1.5 mW each
+   * - rule template
+     - 2
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - 33.25 x 46.8
+     - 2.5 mW each
+   * - BA map
+     - 1
+     - ``fakeram7_256x32``
+     - 256 x 32
+     - 8.36 x 42.0
+     - 1.5 mW
+   * - meter state
+     - 8
+     - ``fakeram_256x128``
+     - 256 x 128
+     - 16.72 x 84.0
+     - 4 mW each
+   * - byte counters
+     - 8
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 16.72 x 42.0
+     - 2.5 mW each
+   * - DSCP rewrite
+     - 1
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - 16.72 x 21.6
+     - 1.5 mW
+
+The 22 macros take 21,380 um\ :sup:`2` and 63 mW. All are single-port with a
+one-cycle read and 218 ps clock-to-output. They carry a typical view only, so
+their timing is derated by 10% and every figure that rests on them is an
+estimate. The kit's models of some of them are empty and the others OR a
+write into the old word, so the project keeps its own simulation models of
+the five macros. Every kit macro has its signal pins on its long west edge
+(x = 0 in R0), on M4.
+
+The bucket is ``{subscriber, class}``. Its low three bits select the bank, so
+the four classes of one subscriber and neighboring subscribers fall into
+different banks.
+
+Meter ranges
+------------
+
+The tick is 256 cycles, 241.4 ns. A rate is ``mantissa * 2**(exponent - 4)``
+bytes per tick with an 8-bit mantissa and exponents 0 to 8, from 1/16 byte
+per tick (2.07 Mbit/s) to 4,080 bytes per tick (135 Gbit/s), in steps under
+0.8% for mantissas of 128 and more. Token counts have 11 fraction bits, so the
+lowest rate adds 128 token units per tick and no remainder is lost between
+whole ticks. A burst is up to 4,095 units of 128 bytes, 524,160 bytes, which
+fits the 19 integer bits of a token count.
+
+The 20-bit tick wraps every 2\ :sup:`28` cycles (253 ms). The refresh walker
+visits every bucket once in 2,048 x 8,192 slots, 2\ :sup:`25` cycles
+(31.6 ms), an eighth of the wrap, so the elapsed time of every bucket is
+always read correctly.
+
+Timing budget
+-------------
+
+At SS, 0.63 V, 100 C, one core cycle of 943 ps less 30 ps of uncertainty,
+84 ps of scan flop clock-to-output, 24 ps of setup, 15 ps of clock OCV and
+40 ps of skew between an adverse pair leaves 750 ps, or 714 ps of logic after
+the 5% derate. After an SRAM read, whose 218 ps clock-to-output becomes
+240 ps with its 10% derate, about 565 ps are left. The RTL is sized to these
+figures.
+
+Standard cells are LVT, with SLVT only on paths that need it and at most 28%
+of the cells.
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect 1.4, long side east-west, sized so that
+the standard cells after synthesis and scan plus the macros fill 48% of the
+core. With A\ :sub:`c` the cell area, the core is
+W = sqrt(1.4 (A\ :sub:`c` + 21,380) / 0.48) wide and W / 1.4 high, rounded
+to whole rows and sites. The die adds a margin of 1.08 um on every side. At
+2,167 um\ :sup:`2` of cells the core is 262.17 x 187.11 um (693 rows), the
+die 264.33 x 189.27 um, and the thirds lie at x = 88.11 and 176.22 um. The
+floorplan check holds the utilization to 48 +/- 0.5% and the aspect to
+1.4 +/- 0.01.
+
+The outline is fixed at RTL freeze. Until then the floorplan derives it from
+the netlist. ``make freeze-outline`` derives it once more, builds and checks
+that floorplan, and writes the die and core to ``flow/outline.tcl``. While
+that file exists the floorplan takes the outline from it, prints the
+utilization that the current netlist gives, and the check fails if that
+leaves the tolerance. The floorplan never grows the outline to fit the macro
+plan. It stops with an error where a channel falls below its least width
+instead.
+
+.. code-block:: text
+
+    north
+    +------+----+--------+----+----+---+------+---------------+---+----+----+--------+----+---------+
+    | PRF0 |    |        |    | C0 |   | TPL0 | rule          |   | C4 |    |        |    |         |
+    |      | M0 | gather | M2 +----+   |      | comparators   |   +----+ M4 | gather | M6 |         |
+    | PRF1 |    | regis- |    | C1 |   +------+               |   | C5 |    | regis- |    | verdict |
+    +------+----+ ters   +----+----+   | TPL1 |               |   +----+----+ ters   +----+ FIFO,   |
+    |      |    |        |    | C2 |   +------+-------+-------+   | C6 |    |        |    | output  |
+    | input| M1 |        | M3 +----+   meter datapath | BA    |   +----+ M5 |        | M7 | register|
+    | stage|    |        |    | C3 |   counters       +-------+   | C7 |    |        |    |         |
+    |      +----+        +----+----+   slots, APB     | RWR   |   +----+----+        +----+         |
+    +-----------------------------------------------------------------------------------------------+
+    west: desc_*               south: apb_*, clocks, resets, test               east: verdict_*
+
+The sixteen meter and counter banks draw 52 mW and sit in the outer thirds,
+under the M7 straps. In each outer third two columns of two meter banks face
+a shared gather channel, which holds the address and write registers of its
+four banks and a registered four-to-one read select, so only one 128-bit read
+bus per side crosses into the meter datapath. An inclusive placement region
+over each channel holds the registers of ``tcb_meter_gather`` there. Without
+it the placer puts the read select next to the counter column, and all four
+read buses cross the inner meter and counter columns. A column of four
+counter banks faces the middle third. The middle third holds the two
+template macros stacked with a comparator strip against their pin edges, the
+BA map and the rewrite table under the east end of that strip, the meter and
+counter datapaths, the slot scheduler, the walker and the APB engine. A strip
+of at least 10 um stays free of macros along x = W/3 and 2W/3 over the
+counter columns' height, for their pins. The profile macros sit at the west
+edge with rows for the input stage beside and below them, and rows are left
+at the east edge for the verdict stage. No region holds these two stages, and
+the placer at present draws both towards the middle third, where most of
+their connections lie.
+
+Template 0 is placed on top in MY and template 1 below it in R180. Both pin
+edges then face east, and both read-data groups, which lie in the lowest
+12.3 um of each 46.8 um pin edge, meet at the middle of the stack, next to
+the comparators. The BA map and the rewrite table face west towards the
+meter datapath. The rewrite word is reduced beside its macro to the new DSCP
+and a few flags, and only those travel on to the verdict FIFO.
+
+Derived sizes
+~~~~~~~~~~~~~
+
+Every kit macro has its signal pins on the long west edge, so every column
+is 8.36, 16.72 or 33.25 um wide and the thirds are filled from their edges
+inwards. Positions are snapped to the 0.054 um site and the 0.27 um row. The
+west third, from the core edge to the strip at W/3, is 82.03 um wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column, west to east
+     - Width (um)
+     - Reason
+   * - input stage rows
+     - 4.05
+     - the profile pin edge keeps 6 um free, with its halo
+   * - halo, profile tables (R0), halo
+     - 12.36
+     - pins west, facing the input stage
+   * - meter banks 0 and 1 (MY)
+     - 16.72
+     - pins east
+   * - gather channel
+     - 13.41
+     - what is left, at least 12 um
+   * - meter banks 2 and 3 (R0), halo
+     - 18.72
+     - pins west
+   * - counter banks 0 to 3 (MY)
+     - 16.72
+     - pins east, facing the strip at W/3
+
+The east third mirrors this from the strip at 2W/3, with the counter column
+in R0, the inner meter column in MY and the outer in R0, and a gather channel
+as wide as the west one. That leaves 16.44 um of rows between the outer meter
+column and the east core edge, where the floorplan needs at least 12 um.
+
+The middle third is 88.11 um wide, or 78.11 um between the strips. The
+templates (33.25 um) and the 20 um comparator strip take 53.25 um. The rest
+is split evenly, so the templates stand 12.41 um clear of the strip at W/3,
+and their pin side has 32.45 um up to the strip at 2W/3.
+
+The meter columns (2 x 84 um and a halo) and the counter columns (4 x 42 um
+and three halos) stand flush with the north edge of the 187.11 um core, and
+leave a channel of 16.7 and 13.0 um along the south edge for the scan and
+APB wiring. The templates (2 x 46.8 um) also stand flush north. The BA map
+and the rewrite table follow under them, a halo apart, and leave 23.5 um
+above the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - x (um)
+     - y (um)
+   * - profile 0, 1
+     - R0
+     - 7.128
+     - 146.070, 102.060
+   * - meter 0, 1
+     - MY
+     - 17.496
+     - 103.950, 17.820
+   * - meter 2, 3
+     - R0
+     - 47.628
+     - 103.950, 17.820
+   * - counter 0 to 3
+     - MY
+     - 66.366
+     - 146.070, 102.060, 58.050, 14.040
+   * - template 0
+     - MY
+     - 105.516
+     - 141.210
+   * - template 1
+     - R180
+     - 105.516
+     - 92.340
+   * - BA map
+     - R0
+     - 150.390
+     - 48.330
+   * - rewrite table
+     - R0
+     - 142.020
+     - 24.570
+   * - counter 4 to 7
+     - R0
+     - 181.224
+     - 146.070, 102.060, 58.050, 14.040
+   * - meter 4, 5
+     - MY
+     - 199.962
+     - 103.950, 17.820
+   * - meter 6, 7
+     - R0
+     - 230.094
+     - 103.950, 17.820
+
+The positions are lower-left corners in the die, for the outline above.
+
+One detail of the plan did not fit at 48%. The rewrite table was planned at
+the east edge, but the east third has room for only 17.9 um beside its three
+bank columns and a 12 um gather channel, and a rewrite column needs 22.7 um,
+its own width and 6 um kept free in front of its pins. Under the meter
+columns 16.7 um remain for its 21.6 um height and halo. It therefore moved
+to the middle third, under the BA map. The gather channel takes what the
+west third leaves, 13.41 um. The read select fills about 4% of it, and the
+rest serves the wiring between the two pin edges.
+
+Only orientations R0 and MX (pins west) and MY and R180 (pins east) are used,
+each with its pin edge facing logic. Every macro has a 2 um halo and sits on
+the site grid, which lies on the manufacturing grid. The tap cell also
+serves as the end cap, so every row segment, including the short ones beside
+the profile tables (4.05 um) and in the gather channels (9.41 um), starts and
+ends with a tap.
+
+Descriptor pins are spread over the middle of the west edge on M4 in bit
+order, which is the order in which the parser's pins abut, and verdict pins
+likewise on the east edge. APB, clock, reset and test pins are on the south
+edge on M5, the APB group south of the APB engine. No pin and no shape of the
+block lies on M7 between x = W/3 and 2W/3, which the top level owns for the
+slice-to-slice statistics bus.
+
+Seven-layer technology
+----------------------
+
+The cost-reduced stack has no M8 and M9. A script builds its technology LEF
+at build time from the installed kit's by removing M8, M9 and the cuts V7, V8
+and V9, with every via and via rule that uses them, and changes nothing else,
+so the kit's decks still apply. It fails if a reference to a removed layer
+remains.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - standard-cell rails
+   * - M5
+     - vertical straps, 0.12 um, a pair every 5.4 um, and straps over each
+       macro's M4 supply pins
+   * - M6
+     - horizontal straps, 0.544 um, a pair every 5.4 um, across the whole
+       width
+   * - M7
+     - vertical straps, 0.544 um, a pair every 10.8 um, in the outer thirds
+       only, with the innermost VDD and VSS straps of each side against the
+       edges of the reserved band; these are the block's supply pins
+
+M6 and M7 have a track pitch of 64 nm, so a 0.544 um strap with its spacing
+takes about 9.5 tracks. A pair every 10.8 um (169 tracks) then takes about 11%
+of the M7 tracks in the outer thirds and 8% of all M7 tracks, under the 20%
+limit in either count. The M6 pair every 5.4 um takes about 22% of the M6
+tracks. The track table of the run records measures all three.
+
+The middle third is fed sideways over M6 from both sides. Each rail's M6
+straps cover 10% of the height, which makes about 3.8 ohm per square in
+effect. At about 2 uA/um\ :sup:`2` there the drop at the center over a span of
+97 um is about 9 mV. The outer thirds drop a few millivolts, so the budget of
+21 mV (3% of 0.7 V) holds. The next legal M6 width, 0.416 um, would drop about
+12 mV and leave too little for the outer thirds and the via stacks, so
+congestion is answered first by the M5 strap pitch, the placement density and
+the signal share of M6. The macros' fixed power of 63 mW is added to the
+workload's cell power at the typical corner.
+
+Clock tree
+----------
+
+The ``clk`` root is at the center of the middle third, fed from the south
+edge. A balanced trunk reaches the four quadrants, and clock gates sit beside
+the register groups they gate. Insertion delay at SS is aimed at 300 ps or
+less, with skew among registers under 40 ps, and port registers on the west
+and east edges within 30 ps of the mean arrival. SRAM clock pins are tapped
+about 60 ps ahead of the registers, which covers the SRAMs' 50 ps hold
+requirement without rows of hold buffers and costs only the short
+register-to-SRAM setup paths. At FF the early tap is only about 35 ps, so
+hold into the SRAMs is thin and is checked at the first tree. Clock-pin slew
+stays under 60 ps at the typical corner. ``pclk`` has a small tree near the
+south edge.
+
+Scan
+----
+
+Every flop is a scan flop except the two flops of each reset synchronizer.
+There are eight chains, seven on ``clk`` and one on ``pclk``, balanced within
+each domain and stitched by location after global placement. Chains never mix
+the two clocks, so no lockup latch is needed, and no chain ends on a
+synchronizer's first stage. In ``shift`` mode ``test_mode`` takes the reset
+synchronizers out of the path and ``scan_en`` opens every clock gate through
+its test-enable pin. The scan ports stand in the RTL with ``scan_out`` tied
+low until stitching.

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Runs each CI check in turn, keeps going after a failure, and ends with a count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-4}"
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+check() {
+    local name="$1"
+    shift
+    local start=$SECONDS
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s), log in $logs/$name.log"
+        tail -n 15 "$logs/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# signoff prints its verdict last; PARTIAL is the best verdict of --only and --early
+signoff_partial() {
+    local log="$1"
+    shift
+    signoff run "$@" 2>&1 | tee "$log"
+    grep -q '^SIGNOFF PARTIAL' "$log"
+}
+
+check model make model-check
+check function signoff_partial "$logs/function.txt" signoff/tcb.toml --only lock,design,bench,mutants --out "$logs/signoff-function" -j "$threads"
+check place make place THREADS="$threads"
+check equivalence make eqcheck-place THREADS="$threads"
+check early signoff_partial "$logs/early.txt" signoff/tcb.toml --early build/layout/2_place.def --out "$logs/signoff-early" -j "$threads"
+check floorplan make check-floorplan
+check reset-xcheck make reset-xcheck
+check scan-shift make scan-shift NETLIST=build/layout/2_place.v
+
+if [ "$failed" -ne 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
