@@ -16,6 +16,7 @@ HALO = 2.0
 PIN_EDGE_DEPTH = 6.0
 STRIP_HALF_WIDTH = 5.0
 COMPARATOR_STRIP = 20.0
+EAST_EDGE_ROWS = 12.0
 MIDDLE_SPAN = (0.2, 0.8)
 CORE_CHAINS = 7
 SCAN_ENABLE_FANOUT = 128
@@ -162,6 +163,25 @@ def check_outline(report, plan, stage):
         print(f"NOTE {stage}.utilization: {detail}")
 
 
+def check_frozen_outline(report, plan, path, named):
+    if path is None or not (path.exists() or named):
+        print("NOTE outline.frozen: no frozen outline, so the floorplan sizes the core from the netlist")
+        return
+    if not path.exists():
+        report.check("outline.frozen", False, f"no outline file {path}")
+        return
+    text = path.read_text()
+    frozen = {}
+    for name in ("die_area", "core_area"):
+        found = re.search(r"^set %s \{([-\d. ]+)\}" % name, text, re.M)
+        frozen[name] = tuple(float(value) for value in found.group(1).split()) if found else None
+    built = {"die_area": plan.die, "core_area": plan.core}
+    differ = [f"{name} {built[name]} against {frozen[name]}" for name in frozen
+              if frozen[name] is None or len(frozen[name]) != 4
+              or any(abs(a - b) > 1e-3 for a, b in zip(built[name], frozen[name]))]
+    report.expect_none("outline.frozen", differ, f"die and core as frozen in {path.name}")
+
+
 def check_macros(report, plan):
     found = {}
     for wrapper, master in SRAMS.items():
@@ -221,16 +241,18 @@ def check_macros(report, plan):
                 misplaced.append(f"{wrapper} not in the west third")
             if bank >= 4 and box(wrapper)[0] < plan.two_thirds:
                 misplaced.append(f"{wrapper} not in the east third")
-    for wrapper in ("u_template_sram_0", "u_template_sram_1", "u_bamap_sram"):
+    for wrapper in ("u_template_sram_0", "u_template_sram_1", "u_bamap_sram", "u_rewrite_sram"):
         if box(wrapper)[0] < plan.third or box(wrapper)[2] > plan.two_thirds:
             misplaced.append(f"{wrapper} not in the middle third")
     for wrapper in ("u_profile_sram_0", "u_profile_sram_1"):
         if beside(wrapper, "west") or box(wrapper)[2] > plan.third:
             misplaced.append(f"{wrapper} not at the west edge")
-    if beside("u_rewrite_sram", "east") or box("u_rewrite_sram")[0] < plan.two_thirds:
-        misplaced.append("u_rewrite_sram not at the east edge")
+    east_edge = max(box(f"u_meter_sram_{bank}")[2] for bank in range(4, 8))
+    if plan.core[2] - east_edge < EAST_EDGE_ROWS:
+        misplaced.append(f"{plan.core[2] - east_edge:.2f} um east of the meter banks for the verdict FIFO")
     report.expect_none("floorplan.regions", misplaced,
-                       "banks in the outer thirds, templates and BA map in the middle, profile west, rewrite east")
+                       "banks in the outer thirds, templates, BA map and rewrite table in the middle, profile west, "
+                       f"{plan.core[2] - east_edge:.2f} um east of the banks for the verdict FIFO")
 
     columns = []
     for side, banks, facing in (("west", range(0, 4), "east"), ("east", range(4, 8), "west")):
@@ -536,6 +558,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan stage")
     parser.add_argument("--placed", help="DEF after placement, for keep-outs and chains")
     parser.add_argument("--flow", default=str(Path(__file__).resolve().parent), help="folder of the flow scripts")
+    parser.add_argument("--outline", help="frozen outline to hold the floorplan to, by default outline.tcl of the flow "
+                        "if it exists, or none")
     arguments = parser.parse_args()
 
     library = Library()
@@ -544,6 +568,10 @@ def main():
     report = Report()
     check_settings(report, Path(arguments.flow), library)
 
+    outline = Path(arguments.flow) / "outline.tcl" if arguments.outline is None else Path(arguments.outline)
+    if arguments.outline == "none":
+        outline = None
+
     stages = [("floorplan", arguments.floorplan)]
     if arguments.placed:
         stages.append(("placed", arguments.placed))
@@ -551,6 +579,8 @@ def main():
         print(f"# {stage}: {path}")
         plan = Floorplan(Design(path), library)
         check_outline(report, plan, stage)
+        if stage == "floorplan":
+            check_frozen_outline(report, plan, outline, arguments.outline is not None)
         check_macros(report, plan)
         if stage == "floorplan":
             check_rows(report, plan)

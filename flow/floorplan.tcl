@@ -26,56 +26,48 @@ set row_height 0.270
 set margin 1.080
 set halo 2.0
 set strip_half 5.0
-set gather_width 16.0
-set channel_rows 14.0
+set least_gather_width 12.0
 set comparator_strip 20.0
 set least_input_rows 4.0
+set least_output_rows 10.0
 
-proc master_size {name} {
-    set master [[ord::get_db] findMaster $name]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+# The outline is frozen at RTL freeze. Until then it follows the netlist, and
+# OUTLINE_DERIVE set makes it follow the netlist again for a new freeze.
+set outline_file $flow_dir/outline.tcl
+if {[file exists $outline_file] && ![info exists ::env(OUTLINE_DERIVE)]} {
+    source $outline_file
+    lassign $core_area core_left core_bottom core_right core_top
+    set core_width [expr {$core_right - $core_left}]
+    set core_height [expr {$core_top - $core_bottom}]
+    set die_width [expr {[lindex $die_area 2] - [lindex $die_area 0]}]
+    set die_height [expr {[lindex $die_area 3] - [lindex $die_area 1]}]
+    puts "floorplan: outline frozen in flow/outline.tcl"
+} else {
+    set core_target [expr {($cell_area + $macro_area) / $utilization}]
+    set core_height [expr {round(sqrt($core_target / $aspect) / $row_height) * $row_height}]
+    set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
+    set die_width [expr {$core_width + 2 * $margin}]
+    set die_height [expr {$core_height + 2 * $margin}]
+    set core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+    set die_area [list 0 0 $die_width $die_height]
+    puts "floorplan: outline derived from the netlist"
 }
-set meter_width [lindex [master_size fakeram_256x128] 0]
-set counter_width [lindex [master_size fakeram_256x64] 0]
-set profile_width [lindex [master_size fakeram7_256x32] 0]
-set bamap_width $profile_width
-set template_width [lindex [master_size fakeram7_64x256] 0]
-set meter_height [lindex [master_size fakeram_256x128] 1]
-set rewrite_height [lindex [master_size fakeram7_128x64] 1]
 
-# the least third that holds the west columns, with a site lost to snapping at each, or the
-# templates, comparators and BA map
-set west_third [expr {$margin + $least_input_rows + 2 * $halo + $profile_width + 2 * $meter_width \
-    + $gather_width + $halo + $counter_width + $strip_half + 4 * $site_width}]
-set middle_third [expr {2 * $channel_rows + 5 * $halo + $template_width + $comparator_strip + $bamap_width - 2 * $strip_half}]
-set least_core_width [expr {3 * max($west_third, $middle_third) - 2 * $margin}]
-
-# the rewrite table sits below a column of two meter banks
-set least_core_height [expr {2 * $meter_height + 2 * $halo + $rewrite_height + 2 * $row_height}]
-set least_core_width [expr {max($least_core_width, $aspect * $least_core_height)}]
-
-# outline at 48 %, grown where the macro plan needs more
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_target / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_target / $core_height / $site_width) * $site_width}]
-if {$core_width < $least_core_width} {
-    puts [format "floorplan: the macro plan needs a core %.3f um wide, more than 48 %% gives" $least_core_width]
-    set core_width [expr {ceil($least_core_width / $site_width) * $site_width}]
-    set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
-}
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-
-initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+initialize_floorplan -site asap7sc7p5t -die_area $die_area -core_area $core_area
 
 puts [format "floorplan: cells after scan %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 puts [format "floorplan: utilization %.2f %%, aspect %.3f" \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$core_width / $core_height}]]
 puts [format "floorplan: thirds at x = %.3f and %.3f um" [expr {$die_width / 3}] [expr {2 * $die_width / 3}]]
+
+# the outline as built, which make freeze-outline keeps
+set outline_copy [open $::env(RESULTS_DIR)/outline.tcl w]
+puts $outline_copy [format "# written by flow/floorplan.tcl and kept by make freeze-outline, at %.1f um2 of cells after scan and %.1f um2 of macros" \
+    $cell_area $macro_area]
+puts $outline_copy [format "set die_area {%.3f %.3f %.3f %.3f}" {*}$die_area]
+puts $outline_copy [format "set core_area {%.3f %.3f %.3f %.3f}" {*}$core_area]
+close $outline_copy
 
 # the kit's tracks, less the dropped layers
 set tracks_file [open $platform_dir/openRoad/make_tracks.tcl]
@@ -90,6 +82,32 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 source $flow_dir/macros.tcl
 source $flow_dir/pins.tcl
 source $flow_dir/scan_swap.tcl
+
+# Hold the gather registers in their channel, so that one 128-bit read bus a side leaves it. Left
+# free, the placer puts the read select beside W/3 and 2W/3, and all four read buses cross the
+# inner meter and counter columns. The region is made after the scan swap, which replaces flops.
+set meter_bottom [lindex $meter_ys 1]
+set meter_top [expr {[lindex $meter_ys 0] + $meter_height}]
+foreach side {west east} channel_left [list [expr {$meter_west_outer_x + $meter_width + $halo}] \
+        [expr {$meter_east_inner_x + $meter_width + $halo}]] {
+    set region [odb::dbRegion_create $block gather_$side]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($channel_left * $dbu)}] [expr {round($meter_bottom * $dbu)}] \
+        [expr {round(($channel_left + $gather_width - 2 * $halo) * $dbu)}] [expr {round($meter_top * $dbu)}]
+    set group [odb::dbGroup_create $region gather_$side]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [regexp "(^|\[./\])u_gather_${side}\[./\]" [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    if {$members == 0} {
+        error "floorplan: no cells of the $side gather channel"
+    }
+    puts "floorplan: $members cells held in the $side gather channel"
+}
+
 read_sdc $::env(SDC)
 
 # taps, with rows cut back to the halo

@@ -50,23 +50,28 @@ lassign [sram_size u_template_sram_0] template_width template_height
 lassign [sram_size u_bamap_sram] bamap_width bamap_height
 lassign [sram_size u_rewrite_sram] rewrite_width rewrite_height
 
-# columns of the west third, from the strip at W/3 outwards
+# west third, with the profile tables at the west edge, the counter column against the strip at
+# W/3, and the gather channel taking what is left between the meter columns
+set profile_x [snap [expr {$core_left + $least_input_rows + $halo}] $core_left $site_width up]
+set meter_west_outer_x [snap [expr {$profile_x + $profile_width + $halo}] $core_left $site_width up]
 set counter_west_x [snap [expr {$third - $strip_half - $counter_width}] $core_left $site_width down]
 set meter_west_inner_x [snap [expr {$counter_west_x - $halo - $meter_width}] $core_left $site_width down]
-set meter_west_outer_x [snap [expr {$meter_west_inner_x - $gather_width - $meter_width}] $core_left $site_width down]
-set profile_x [snap [expr {$meter_west_outer_x - $halo - $profile_width}] $core_left $site_width down]
-set input_rows [expr {$profile_x - $halo - $core_left}]
-puts [format "macros: input stage rows beside the profile tables %.3f um" $input_rows]
-if {$input_rows < $least_input_rows - 1e-6} {
-    error "macros: no room for the input stage beside the profile tables"
+set gather_width [expr {$meter_west_inner_x - $meter_west_outer_x - $meter_width}]
+puts [format "macros: input stage rows beside the profile tables %.3f um" [expr {$profile_x - $halo - $core_left}]]
+puts [format "macros: gather channels %.3f um" $gather_width]
+if {$gather_width < $least_gather_width - 1e-6} {
+    error "macros: gather channel narrower than $least_gather_width um"
 }
 
-# columns of the east third, mirrored
+# east third mirrored, with a gather channel as wide as the west one
 set counter_east_x [snap [expr {2 * $third + $strip_half}] $core_left $site_width up]
 set meter_east_inner_x [snap [expr {$counter_east_x + $counter_width + $halo}] $core_left $site_width up]
 set meter_east_outer_x [snap [expr {$meter_east_inner_x + $meter_width + $gather_width}] $core_left $site_width up]
 set output_rows [expr {$core_right - $meter_east_outer_x - $meter_width - $halo}]
 puts [format "macros: output stage rows east of the meter banks %.3f um" $output_rows]
+if {$output_rows < $least_output_rows - 1e-6} {
+    error "macros: no room for the verdict FIFO east of the meter banks"
+}
 
 # stack macros downwards from the top of the core, a halo apart
 proc stack_down {top height count} {
@@ -103,26 +108,33 @@ foreach index {0 1} y [stack_down $core_top $profile_height 2] {
     place_sram u_profile_sram_$index fakeram7_256x32 $profile_x $y R0
 }
 
-# rule templates stacked in the middle third, both pin edges east
-set template_x [snap [expr {$third - $strip_half + 2 * $halo + $channel_rows}] $core_left $site_width up]
+# rule templates stacked, both pin edges east, and centred with their comparator strip between
+# the strips at W/3 and 2W/3. Template 0 on top in MY and template 1 below in R180 bring both
+# read-data groups, the lowest 12.3 um of each pin edge, together at the middle of the stack.
+set middle_room [expr {$third - 2 * $strip_half - $template_width - $comparator_strip}]
+if {$middle_room < -1e-6} {
+    error "macros: no room for the templates and a $comparator_strip um comparator strip"
+}
+set template_x [snap [expr {$third + $strip_half + $middle_room / 2}] $core_left $site_width down]
 lassign [stack_down $core_top $template_height 2] template_top_y template_low_y
 place_sram u_template_sram_0 fakeram7_64x256 $template_x $template_top_y MY
 place_sram u_template_sram_1 fakeram7_64x256 $template_x $template_low_y R180
-
-# behavior-aggregate map under the comparator strip, pins west towards the meter datapath
-set bamap_x [snap [expr {2 * $third + $strip_half - 2 * $halo - $channel_rows - $bamap_width}] $core_left $site_width down]
-set bamap_y [snap [expr {$template_low_y - $bamap_height}] $core_bottom $row_height down]
-place_sram u_bamap_sram fakeram7_256x32 $bamap_x $bamap_y R0
-
-# rewrite table in the south-east corner, pins west
-set rewrite_x [snap [expr {$core_right - $rewrite_width}] $core_left $site_width down]
-place_sram u_rewrite_sram fakeram7_128x64 $rewrite_x $core_bottom R0
-
-set comparator_room [expr {$bamap_x - $halo - $template_x - $template_width}]
+set comparator_room [expr {2 * $third - $strip_half - $template_x - $template_width}]
 puts [format "macros: comparator strip %.3f um" $comparator_room]
 if {$comparator_room < $comparator_strip - 1e-6} {
     error "macros: comparator strip narrower than $comparator_strip um"
 }
+
+# behavior-aggregate map and rewrite table under the comparator strip, pins west towards the meter
+# datapath. The rewrite word is reduced to a few select bits beside the macro, so only those
+# travel on to the verdict FIFO.
+set table_right [expr {$template_x + $template_width + $comparator_strip}]
+set bamap_x [snap [expr {$table_right - $bamap_width}] $core_left $site_width down]
+lassign [stack_down [expr {$template_low_y - $halo}] $bamap_height 1] bamap_y
+place_sram u_bamap_sram fakeram7_256x32 $bamap_x $bamap_y R0
+set rewrite_x [snap [expr {$table_right - $rewrite_width}] $core_left $site_width down]
+lassign [stack_down [expr {$bamap_y - $halo}] $rewrite_height 1] rewrite_y
+place_sram u_rewrite_sram fakeram7_128x64 $rewrite_x $rewrite_y R0
 
 # legality
 set macros {}
