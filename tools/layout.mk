@@ -21,11 +21,11 @@ LAYOUT_ENV = PLATFORM_DIR=$(LAYOUT_PLATFORM) THREADS=$(LAYOUT_THREADS) \
 LAYOUT_SDC_FILES = $(sort $(LAYOUT_SDC) $(wildcard constraints/*.sdc))
 
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) $(LAYOUT_TECH_LEF) tools/layout.mk tools/layout_stage.tcl \
-	$(addprefix flow/,setup.tcl floorplan.tcl macros.tcl pins.tcl scan_swap.tcl pdn.tcl)
+	$(addprefix flow/,setup.tcl floorplan.tcl macros.tcl pins.tcl scan_swap.tcl pdn.tcl) $(wildcard flow/outline.tcl)
 PLACE_INPUTS = $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_SDC_FILES) tools/layout.mk tools/layout_stage.tcl \
 	$(addprefix flow/,setup.tcl place.tcl scan_stitch.tcl)
 
-.PHONY: floorplan place layout-picture check-floorplan layout-force
+.PHONY: floorplan place layout-picture check-floorplan freeze-outline layout-force
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_place.odb
@@ -78,5 +78,22 @@ $(LAYOUT_DIR)/check_floorplan.txt: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/2
 	python3 flow/track_table.py --lef $(LAYOUT_TECH_LEF) $(LAYOUT_DIR)/2_place.def > $(LAYOUT_DIR)/track_table.txt
 	@mv $@.new $@
 	@cat $@ $(LAYOUT_DIR)/track_table.txt
+
+# the outline from the current netlist, kept in flow/outline.tcl once its floorplan passes the check
+LAYOUT_FREEZE_DIR = $(LAYOUT_DIR)/freeze
+
+freeze-outline: $(FLOORPLAN_INPUTS) flow/check_floorplan.py flow/def_reader.py
+	@rm -rf $(LAYOUT_FREEZE_DIR) && mkdir -p $(LAYOUT_FREEZE_DIR)
+	$(LAYOUT_ENV) RESULTS_DIR=$(abspath $(LAYOUT_FREEZE_DIR)) OUTLINE_DERIVE=1 \
+	LAYOUT_STAGE=flow/floorplan.tcl LAYOUT_CHECKS='power_grid' \
+	$(LAYPNR) --no-guess $(if $(strip $(LAYOUT_ALLOW)),--allow $(LAYOUT_ALLOW)) \
+		--run-record $(LAYOUT_FREEZE_DIR)/1_floorplan.json -exit tools/layout_stage.tcl \
+		> $(LAYOUT_FREEZE_DIR)/1_floorplan.log 2>&1 || { tail -n 30 $(LAYOUT_FREEZE_DIR)/1_floorplan.log; exit 1; }
+	python3 flow/check_floorplan.py --outline none $(addprefix --lef ,$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS)) \
+		--floorplan $(LAYOUT_FREEZE_DIR)/1_floorplan.def > $(LAYOUT_FREEZE_DIR)/check_floorplan.txt \
+		|| { cat $(LAYOUT_FREEZE_DIR)/check_floorplan.txt; exit 1; }
+	cp $(LAYOUT_FREEZE_DIR)/outline.tcl flow/outline.tcl
+	@grep "^floorplan:" $(LAYOUT_FREEZE_DIR)/1_floorplan.log
+	@echo "flow/outline.tcl now holds the outline; commit it to freeze"
 
 layout-force:
