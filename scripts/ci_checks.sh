@@ -41,6 +41,7 @@ check early signoff_partial "$logs/early.txt" signoff/tcb.toml --early build/lay
 check floorplan make check-floorplan
 check reset-xcheck make reset-xcheck
 check scan-shift make scan-shift NETLIST=build/layout/2_place.v
+check own-checks-fail make scan-shift-faults reset-xcheck-faults
 
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"

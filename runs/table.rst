@@ -1,0 +1,65 @@
+Runs
+====
+
+One row per run that decided something. Slack is at SS with ideal clocks
+before the clock tree and propagated clocks after it. Area is standard-cell
+area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - 01
+     - e22d401
+     - synthesis
+     - +6 (estimate)
+     - 0
+     - -15 (SS, ideal)
+     -
+     -
+     - 12,267
+     - 1,944
+     - ``01_first_synthesis.rst``
+   * - 02
+     - 2973812
+     - global placement
+     - +35
+     - 0
+     -
+     - 0 (trial route)
+     -
+     - 12,289
+     - 2,213
+     - ``02_first_placement.rst``
+   * - 03
+     - 7b0e2af
+     - crossings on the placed netlist
+     -
+     -
+     -
+     -
+     -
+     - 12,289
+     -
+     - ``03_reset_bypass.rst``
+   * - 04
+     - eab3254
+     - global placement at 48%
+     - -2.8
+     - -2.8
+     -
+     - 0 (trial route)
+     -
+     - 12,051
+     - 2,390
+     - ``04_floorplan_48.rst``
