@@ -42,3 +42,17 @@ $(SYNTH_DIR)/eqcheck.pass: $(SYNTH_DIR)/tcb.v $(SYNTH_DIR)/eqcheck.sha256
 	@python3 tools/eqcheck/prove.py --netlist $(SYNTH_DIR)/tcb.v --stages $(SYNTH_DIR)/stages --work $(SYNTH_DIR)/eqcheck \
 		--threads $(SYNTH_THREADS) --libs $(SYNTH_LIBS) --rtl $(SYNTH_RTL)
 	touch $@
+
+# the placed, scan-stitched netlist against the RTL, in functional operation
+# the flop swap and the stitch keep register names, so the synthesis stages still guide the search
+EQCHECK_PLACE_DIR ?= build/layout/eqcheck
+EQCHECK_PLACE_NETLIST ?= build/layout/2_place.v
+EQCHECK_PLACE_BUDGET ?= 600
+
+.PHONY: eqcheck-place
+
+eqcheck-place: $(EQCHECK_PLACE_NETLIST)
+	@echo "tools/eqcheck/prove.py on $<, job in $(EQCHECK_PLACE_DIR)"
+	@python3 tools/eqcheck/prove.py --netlist $< --stages $(SYNTH_DIR)/stages --work $(EQCHECK_PLACE_DIR) \
+		--ignore-cells 'TAPCELL*' 'FILLER*' 'DECAP*' --budget $(EQCHECK_PLACE_BUDGET) \
+		--threads $(SYNTH_THREADS) --libs $(SYNTH_LIBS) --rtl $(SYNTH_RTL)

@@ -71,6 +71,9 @@ def main():
     (inputs / "net.v").write_text(drop_outputs(args.netlist.read_text(), SCAN_OUTPUTS))
     hints = []
     if args.stages:
+        if not args.stages.is_dir():
+            print(f"prove: no synthesis stages in {args.stages}", file=sys.stderr)
+            return 1
         shutil.copytree(args.stages.resolve(), inputs / "stages")
         hints = ["in/stages"]
 
@@ -82,7 +85,7 @@ def main():
                    .replace("@BUDGET@", str(args.budget))
                    .replace("@THREADS@", str(args.threads)))
     if not args.ignore_cells:
-        job = "\n".join(line for line in job.split("\n") if not line.startswith("ignored_cells:"))
+        job = re.sub(r"(?:^#.*\n)*^ignored_cells:.*\n\n?", "", job, flags=re.M)
     (work / "job.yaml").write_text(job)
 
     with open(work / "eqcheck.log", "w") as log:
