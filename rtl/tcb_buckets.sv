@@ -51,6 +51,7 @@ module tcb_buckets
     logic         meter_hit_2;
     logic         meter_hit_3;
     logic         counter_hit;
+    logic         bus_hit;
 
     logic         slot1_clock;
     logic [2:0]   slot1_kind;
@@ -84,7 +85,6 @@ module tcb_buckets
     logic         slot3_color_blind;
     logic         slot3_counter_forward;
 
-
     logic         meter_read;
     logic [127:0] west_word;
     logic [127:0] east_word;
@@ -113,6 +113,7 @@ module tcb_buckets
     assign meter_hit_2 = issued[4] && meter_update(slot2_kind) && same_as_slot2;
     assign meter_hit_3 = issued[6] && meter_update(slot3_kind) && same_as_slot3;
     assign counter_hit = issued[2] && counter_update(slot1_kind) && same_as_slot1;
+    assign bus_hit = !meter_hit_1 && !meter_hit_2 && meter_hit_3;
 
     // slot 1, cycles 1 and 2
     tcb_clock_gate u_slot1_gate (
@@ -188,7 +189,7 @@ module tcb_buckets
         .reset_n      (reset_n),
         .scan_en      (scan_en),
         .read_enable  (meter_read && !op_bucket[2]),
-        .read_forward (!meter_hit_1 && !meter_hit_2 && meter_hit_3),
+        .read_forward (bus_hit),
         .read_bank    (op_bucket[1:0]),
         .read_word    (op_bucket[10:3]),
         .write_enable (issued[6] && meter_update(slot3_kind) && !slot3_bucket[2]),
@@ -205,7 +206,7 @@ module tcb_buckets
         .reset_n      (reset_n),
         .scan_en      (scan_en),
         .read_enable  (meter_read && op_bucket[2]),
-        .read_forward (!meter_hit_1 && !meter_hit_2 && meter_hit_3),
+        .read_forward (bus_hit),
         .read_bank    (op_bucket[1:0]),
         .read_word    (op_bucket[10:3]),
         .write_enable (issued[6] && meter_update(slot3_kind) && slot3_bucket[2]),

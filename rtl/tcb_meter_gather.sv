@@ -19,11 +19,12 @@ module tcb_meter_gather #(
     logic [7:0]   write_word_held;
     logic         write_cycle;
     logic         read_pending;
-    logic         read_forward_held;
-    logic [1:0]   read_bank_held;
+    logic         bus_select;
+    logic [3:0]   bank_select;
     logic [3:0]   bank_enable;
     logic [7:0]   bank_address;
     logic [127:0] bank_data [4];
+    logic [127:0] selected;
     logic         read_clock;
 
     // write request, applied to the bank in the next cycle
@@ -41,7 +42,9 @@ module tcb_meter_gather #(
         write_word_held <= write_word;
     end
 
-    // bank ports
+    // The read address comes straight from the issue register, so a bank is
+    // read at the end of the operation's first cycle. Writes fall in the
+    // other cycle of a slot.
     assign write_cycle = |write_select;
     assign bank_address = write_cycle ? write_word_held : read_word;
 
@@ -51,8 +54,7 @@ module tcb_meter_gather #(
         end
     end
 
-    // The read address comes straight from the issue register, so the bank
-    // is read at the end of the operation's first cycle.
+    // banks
     if (EAST) begin : east_banks
         tcb_sram_256x128 u_meter_sram_4 (
             .clk   (clk),
@@ -136,13 +138,21 @@ module tcb_meter_gather #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        read_forward_held <= read_forward;
-        read_bank_held <= read_bank;
-    end
-
     // A bucket whose write is one cycle short of its bank takes the write
     // bus instead, which holds that word in this cycle.
+    always_ff @(posedge clk) begin
+        bus_select <= read_forward;
+        bank_select <= read_forward ? 4'b0000 : (4'b0001 << read_bank);
+    end
+
+    always_comb begin
+        selected = write_data & {128{bus_select}};
+        for (int bank = 0; bank < 4; bank++) begin
+            selected = selected | (bank_data[bank] & {128{bank_select[bank]}});
+        end
+    end
+
+    // read data register
     tcb_clock_gate u_read_gate (
         .clk         (clk),
         .enable      (read_pending),
@@ -151,11 +161,7 @@ module tcb_meter_gather #(
     );
 
     always_ff @(posedge read_clock) begin
-        if (read_forward_held) begin
-            read_data <= write_data;
-        end else begin
-            read_data <= bank_data[read_bank_held];
-        end
+        read_data <= selected;
     end
 
 endmodule
