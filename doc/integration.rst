@@ -10,28 +10,69 @@ Views
 -----
 
 ``make handoff`` builds every view from a clean checkout into
-``build/handoff``:
+``build/handoff``. The views are taken from the final routed database of the
+layout flow, after the ECO stage, and are made again whenever the content of
+that database, its GDS, the constraints or the hand-off scripts changes.
+``LAYOUT_DIR`` names another layout folder and ``HANDOFF_DIR`` another output
+folder.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Content
    * - layout
-     - ``tcb.gds``, with the kit's cells as instances and the SRAM macros as
-       references
+     - ``tcb.gds``
+     - the merged layout, with the kit's cells as instances and the SRAM
+       macros as empty references
    * - abstract
      - ``tcb.lef``
+     - signal pins on M4 and M5, the supply pins ``VDD`` and ``VSS`` as the
+       M7 straps of the outer thirds, and obstructions on M1 to M7 merged
+       from the layout's shapes
    * - timing
-     - ``tcb_ss.lib``, ``tcb_tt.lib``, ``tcb_ff.lib``, one session per corner
+     - ``tcb_ss.lib``, ``tcb_tt.lib``, ``tcb_ff.lib``
+     - one cell ``tcb`` in ``func`` mode, with port checks, clock-to-output
+       arcs and the clock tree's insertion range
    * - netlist
      - ``tcb.v``
+     - the final netlist without fill and decap cells
    * - parasitics
      - ``tcb_ss.spef``, ``tcb_tt.spef``, ``tcb_ff.spef``
+     - the final layout extracted with the kit's rules
    * - constraints
      - ``tcb_func.sdc``, ``tcb_shift.sdc``
+     - the block's constraints of each mode as read on the final layout
    * - technology
-     - ``tech.lef``, the seven-layer technology that the block was built on
+     - ``tech.lef``
+     - the seven-layer technology that the block was built on
+
+The layout blocks M7 over the middle third so that the router keeps out of
+the reserved band. The abstract is written without that blockage, because the
+chip level must see the band as free. ``flow/check_abstract.py`` then reads
+the abstract, and ``make handoff`` fails if any shape of the block lies on M7
+over the band, if a supply pin has a shape off M7, or if any shape lies on a
+layer that the seven-layer stack does not have. An abstract written with the
+blockage kept fails this check, and ``make handoff-faults`` shows that one
+added obstruction in the band fails it too.
+
+Each Liberty file is written in a session that loads only its own corner, so
+that no view takes the clock-to-output delay of another corner. The model is
+made from the functional constraints without their driving cells, because a
+driver on the clock port would be counted into every arc. The setup and hold
+checks of the input ports hold the block's derated paths, but the
+clock-to-output arcs carry no derate. With the chip level's own 5% derate on
+them, they give the block's flat timing within 1%. The model leaves out the
+exceptions given with ``-to``, which in ``func`` mode are the exceptions
+between ``clk`` and ``pclk`` inside the block and the bound on ``scan_out``. The scan ports have no arcs in ``func`` mode, so shift timing at
+the chip level uses the netlist, the parasitics and ``tcb_shift.sdc``.
+
+The kit has one set of extraction rules, so the three parasitic files hold
+the same extraction. The port delays of the constraint files refer to the
+register nearest the mean clock arrival at all three corners
+(``-reference_pin``), and the driving cells are named without their library,
+so both files read at every corner.
 
 The seven-layer technology LEF is made at build time by the technology script
 from the installed kit's, without M8, M9, V7, V8 and V9. The chip level uses
@@ -76,8 +117,9 @@ Reserved band
 
 The chip level owns the M7 tracks over the middle third of the block's width
 (x from W/3 to 2W/3) for the slice-to-slice statistics bus. The block has no
-pin, wire, strap or blockage on M7 there. The abstract shows the band as
-free.
+pin, wire or strap on M7 there. The layout database keeps a routing blockage
+over the band, which the abstract and the GDS do not carry, so the band is
+free for the chip level.
 
 Power
 -----

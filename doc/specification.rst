@@ -514,11 +514,12 @@ Power grid
        only, with the innermost VDD and VSS straps of each side against the
        edges of the reserved band; these are the block's supply pins
 
-M6 and M7 have a track pitch of 64 nm, so a 0.544 um strap with its spacing
-takes about 9.5 tracks. A pair every 10.8 um (169 tracks) then takes about 11%
-of the M7 tracks in the outer thirds and 8% of all M7 tracks, under the 20%
-limit in either count. The M6 pair every 5.4 um takes about 22% of the M6
-tracks. The track table of the run records measures all three.
+M6 and M7 have a track pitch of 64 nm, so a 0.544 um strap with the
+wide-metal spacing on either side takes about 10.5 tracks. A pair every
+10.8 um (169 tracks) then takes about 12 to 13% of the M7 tracks in the outer
+thirds and 8.4% of all M7 tracks, under the 20% limit in either count. The M6
+pair every 5.4 um takes about 25% of the M6 tracks. The measured track table
+of the run records gives grid, reservation and signal shares of both layers.
 
 The middle third is fed sideways over M6 from both sides. Each rail's M6
 straps cover 10% of the height, which makes about 3.8 ohm per square in
