@@ -1,0 +1,2 @@
+source flow/handoff.tcl
+check_run $::env(HANDOFF_CHECKS)
