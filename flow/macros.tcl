@@ -38,7 +38,9 @@ proc place_sram {wrapper master_name x y orient} {
     if {[[$inst getMaster] getName] ne $master_name} {
         error "macros: $wrapper holds [[$inst getMaster] getName], not $master_name"
     }
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    # without -exact the macro snaps so that its M4 pins fall on routing tracks, a move of a
+    # few nanometres that the router needs to reach every pin
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
     puts [format "macros: %-22s %-16s %-4s at %8.3f %8.3f" $wrapper $master_name $orient $x $y]
 }

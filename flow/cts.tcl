@@ -1,0 +1,124 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set load_db $::env(RESULTS_DIR)/2_place.odb
+source $flow_dir/backend_setup.tcl
+read_sdc $::env(SDC)
+
+# midpoint of early and late arrival of a rising clk, in ps
+proc clock_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no rising clk at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# a buffer at each port
+buffer_ports -inputs -outputs
+detailed_placement
+
+# SRAMs off the register tree
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        if {[[$pin getNet] getName] ne "clk"} {
+            error "cts: [$inst getName] is clocked from [[$pin getNet] getName], not clk"
+        }
+        lappend sram_pins $pin
+        $pin disconnect
+    }
+}
+
+# A clock gate of drive 1 ahead of a wide register group arrives too late for the tree builder to
+# balance, so every gate goes one size up.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+        replace_cell [$inst getName] ICGx2_ASAP7_75t_L
+    }
+}
+detailed_placement
+
+# register trees
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+clock_tree_synthesis {*}[tree_bounds 25 55] -sink_clustering_size 24
+
+# SRAM tree, from its own root at the port
+set clock_net [$block findNet clk]
+set sram_net [odb::dbNet_create $block sram_clk]
+foreach pin $sram_pins {
+    $pin connect $sram_net
+}
+set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] sram_clock_root]
+[$sram_root findITerm A] connect $clock_net
+[$sram_root findITerm Y] connect $sram_net
+lassign [[lindex [$clock_net getBTerms] 0] getFirstPinLocation] found port_x port_y
+set port_x [expr {$port_x / double($dbu)}]
+set port_y [expr {$port_y / double($dbu)}]
+$sram_root setLocation [expr {round($port_x * $dbu)}] [expr {round(($port_y + 2.0) * $dbu)}]
+$sram_root setPlacementStatus PLACED
+global_connect
+detailed_placement
+estimate_parasitics -placement
+clock_tree_synthesis {*}[tree_bounds 25 40] -clk_nets sram_clk
+report_cts
+
+# register mean, first and last SRAM, and the lead of the last SRAM
+proc sram_lead {corner} {
+    set registers [mean_clock_arrival clk $corner]
+    set arrivals [lmap pin $::sram_pins {clock_arrival [get_pins [$pin getName]] $corner}]
+    set last [tcl::mathfunc::max {*}$arrivals]
+    return [list $registers [tcl::mathfunc::min {*}$arrivals] $last [expr {$registers - $last}]]
+}
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# The SRAM tree crosses the die and comes out barely ahead of the register tree. Buffers before
+# the register root hold the registers back until the last SRAM leads by 60 ps at SS, with the
+# registers kept within 290 ps of the port.
+set port_loads [lmap pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {get_full_name $pin}]
+set register_root [lsearch -all -inline -not $port_loads sram_clock_root/A]
+if {[llength $register_root] != 1} {
+    error "cts: the clk port feeds [join $port_loads {, }], not the two tree roots"
+}
+set delay_index 0
+set step 25.0
+while {1} {
+    lassign [sram_lead SS] registers first last lead
+    if {$lead >= 60.0 || $registers + $step > 290.0} {
+        break
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $register_root] \
+        -location [list $port_x [expr {$port_y + 4.0}]] \
+        -buffer_name register_clock_delay_$delay_index -net_name register_clock_delay_$delay_index
+    incr delay_index
+    detailed_placement
+    estimate_parasitics -placement
+    set step [expr {max($step, [lindex [sram_lead SS] 0] - $registers)}]
+}
+puts "cts: $delay_index buffers hold the register tree back"
+foreach corner $corners {
+    lassign [sram_lead $corner] registers first last lead
+    puts [format "cts: %s clk registers at %.1f ps, SRAMs at %.1f to %.1f ps, lead %.1f ps" $corner $registers $first $last $lead]
+}
+
+# port budgets against the built tree
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_corners cts_tree
+
+# repair at both corners
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_corners cts
+report_area cts
+
+write_db $::env(RESULTS_DIR)/3_cts.odb
+write_def $::env(RESULTS_DIR)/3_cts.def

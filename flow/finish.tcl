@@ -1,0 +1,15 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set load_db $::env(RESULTS_DIR)/5_route.odb
+source $flow_dir/backend_setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+fill_and_check 6_final
+
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog -remove_cells $fill_cells $::env(RESULTS_DIR)/6_final.v
+
+extract_for_timing 6_final
+report_corners final
+report_area final
