@@ -1,6 +1,6 @@
 LAYOUT_DIR ?= build/layout
 BACKEND_SDC_FILES = $(sort $(wildcard constraints/*.sdc))
-BACKEND_COMMON = $(BACKEND_SDC_FILES) flow/corners.tcl tools/backend.mk tools/layout.mk tools/layout_stage.tcl
+BACKEND_COMMON = $(BACKEND_SDC_FILES) flow/backend_setup.tcl tools/backend.mk tools/backend_stage.tcl tools/layout.mk
 
 # the ECO stage takes the final database to 7_eco; ECO=0 leaves the last database at 6_final
 ECO ?= 1
@@ -28,11 +28,15 @@ backend-picture: $(LAYOUT_LAST).png
 # The SRAMs' one typical view is read again for each corner (STA-1140), and the end checks of a
 # stage look at the first corner, the slow one (STA-1556). The router notes the LEF's density rules
 # on M5, which no step fills for, since sign-off does not hold a block to them (DRT-9890).
-BACKEND_STAGES = $(addprefix $(LAYOUT_DIR)/,3_cts.odb 4_groute.odb 5_route.odb 6_final.odb 7_eco.odb)
-$(BACKEND_STAGES): LAYOUT_ALLOW := STA-1140,STA-1556,DRT-9890
+BACKEND_ALLOW = STA-1140,STA-1556,DRT-9890
 
-# the ECO's repair looks for antenna faults after each round, and ASAP7's LEF has no antenna rule (ANT-9700)
-$(LAYOUT_DIR)/7_eco.odb: LAYOUT_ALLOW := STA-1140,STA-1556,DRT-9890,ANT-9700
+# one stage, as layout.mk runs them, with the hooks of tools/backend_stage.tcl
+define backend_stage
+	@rm -f $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def $(LAYOUT_DIR)/$(1).v
+	$(LAYOUT_ENV) LAYOUT_STAGE=flow/$(2).tcl LAYOUT_CHECKS='$(3)' \
+	$(LAYPNR) --no-guess --allow $(BACKEND_ALLOW) --run-record $(LAYOUT_DIR)/$(1).json -exit tools/backend_stage.tcl \
+		> $(LAYOUT_DIR)/$(1).log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/$(1).log; rm -f $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def $(LAYOUT_DIR)/$(1).v; exit 1; }
+endef
 
 # each stage starts from the saved database of the one before and reruns when the content of
 # its inputs changes, as the stages of layout.mk do
@@ -40,35 +44,35 @@ $(LAYOUT_DIR)/3_cts.inputs: $(LAYOUT_DIR)/2_place.odb $(BACKEND_COMMON) flow/cts
 	$(call layout_hash,$(filter-out layout-force,$^),$(LAYOUT_ENV))
 
 $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/3_cts.inputs
-	$(call layout_stage,3_cts,cts,placement power_grid clocked)
+	$(call backend_stage,3_cts,cts,placement power_grid clocked)
 	@grep "^cts" $(LAYOUT_DIR)/3_cts.log
 
 $(LAYOUT_DIR)/4_groute.inputs: $(LAYOUT_DIR)/3_cts.odb $(BACKEND_COMMON) flow/global_route.tcl layout-force
 	$(call layout_hash,$(filter-out layout-force,$^),$(LAYOUT_ENV))
 
 $(LAYOUT_DIR)/4_groute.odb: $(LAYOUT_DIR)/4_groute.inputs
-	$(call layout_stage,4_groute,global_route,placement power_grid clocked)
+	$(call backend_stage,4_groute,global_route,placement power_grid clocked)
 	@grep "^groute" $(LAYOUT_DIR)/4_groute.log
 
 $(LAYOUT_DIR)/5_route.inputs: $(LAYOUT_DIR)/4_groute.odb $(BACKEND_COMMON) flow/route.tcl layout-force
 	$(call layout_hash,$(filter-out layout-force,$^),$(LAYOUT_ENV))
 
 $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_route.inputs
-	$(call layout_stage,5_route,route,placement power_grid clocked routed route_violations)
+	$(call backend_stage,5_route,route,placement power_grid clocked routed route_violations)
 	@grep "^route" $(LAYOUT_DIR)/5_route.log
 
 $(LAYOUT_DIR)/6_final.inputs: $(LAYOUT_DIR)/5_route.odb $(BACKEND_COMMON) flow/finish.tcl layout-force
 	$(call layout_hash,$(filter-out layout-force,$^),$(LAYOUT_ENV))
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.inputs
-	$(call layout_stage,6_final,finish,placement power_grid clocked routed route_violations)
+	$(call backend_stage,6_final,finish,placement power_grid clocked routed route_violations)
 	@grep "^final" $(LAYOUT_DIR)/6_final.log
 
 $(LAYOUT_DIR)/7_eco.inputs: $(LAYOUT_DIR)/6_final.odb $(BACKEND_COMMON) flow/eco.tcl layout-force
 	$(call layout_hash,$(filter-out layout-force,$^),$(LAYOUT_ENV))
 
 $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/7_eco.inputs
-	$(call layout_stage,7_eco,eco,placement power_grid clocked routed route_violations)
+	$(call backend_stage,7_eco,eco,placement power_grid clocked routed route_violations)
 	@grep "^eco" $(LAYOUT_DIR)/7_eco.log
 
 $(LAYOUT_DIR)/%.def $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb ;
