@@ -38,3 +38,8 @@ ci:
 	scripts/ci_checks.sh
 
 .PHONY: ci
+
+signoff:
+	scripts/signoff.sh
+
+.PHONY: signoff

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [vars]
-layout = "build/layout/6_final"
+layout = "build/layout/7_eco"
 
 [files]
 synth = "build/synth/tcb.v"
