@@ -43,3 +43,15 @@ signoff:
 	scripts/signoff.sh
 
 .PHONY: signoff
+
+# reference model: cases regenerated and compared, self-test, and the self-test seen to fail
+model-check:
+	python3 model/cases.py --out $(BUILD)/model-cases
+	for f in $(BUILD)/model-cases/*.hex; do tail -n +2 $$f | cmp -s - <(tail -n +2 tests/cases/$$(basename $$f)) || { echo "tests/cases/$$(basename $$f) differs from the model"; exit 1; }; done
+	python3 model/test_model.py
+	! python3 model/test_model.py --wrong > /dev/null 2>&1
+
+model-cases:
+	python3 model/cases.py --out tests/cases
+
+.PHONY: model-check model-cases

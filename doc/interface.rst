@@ -544,7 +544,9 @@ an error.
 
 Every transfer takes one wait state: ``apb_pready`` is low in the first
 cycle of the access phase and high in the second. ``apb_pready`` is low
-while ``presetn`` is low.
+while ``presetn`` is low, and until the APB reset synchronizer has released,
+so a transfer that starts within three ``pclk`` edges of the release of
+``presetn`` can see more wait states.
 
 ``STATUS`` bits:
 
@@ -651,8 +653,8 @@ A meter write replaces the bucket's word in these steps, all in one slot:
 4. clamp TC to ``burst(CBS)`` and TP to ``burst(PBS)`` of the new bursts,
 5. set LAST to the slot's tick. The staged LAST is ignored.
 
-The core copies the staged command when it takes the request, within
-three ``pclk`` cycles of the ``COMMAND`` write, so a write to ``INDEX`` or
+The core takes the request within three ``pclk`` cycles of the
+``COMMAND`` write and copies the staged command then, so a write to ``INDEX`` or
 ``DATA0`` to ``DATA7`` while a command is busy affects only the next command.
 A command that ends with ``error`` leaves ``READ0`` to ``READ7`` unchanged.
 
@@ -720,7 +722,9 @@ Both clocks run during either reset.
        ``READ7``, and every core state
 
 A core reset loses every descriptor that has been accepted and whose verdict
-has not been handed over. ``desc_ready`` and ``verdict_valid`` fall as soon
+has not been handed over. Whether the meter and counter updates of those
+descriptors, and of a refresh or command in flight, reach the banks is not
+defined, so software rewrites the buckets that traffic used. ``desc_ready`` and ``verdict_valid`` fall as soon
 as ``rst_n`` falls. After a core reset, traffic stays disabled until software
 writes the control table, so software writes every table entry that traffic
 will use first. Table contents after a reset are whatever the memories held,
@@ -737,7 +741,8 @@ the core takes a new request only once it has seen the request low.
 During an APB reset the core keeps forwarding traffic. A command that the
 core has taken finishes there, and its result is dropped. After the APB
 reset, ``COMMAND`` writes are refused until the core side has returned to
-idle, which it does within a slot interval once the command has finished.
+idle, which it does a few cycles after the command has finished in the core,
+at most 4,096 slots after the command was taken.
 
 The 50 ns minimum of ``rst_n`` covers: the ``pclk`` synchronizer that shows
 ``core_reset`` (up to three ``pclk`` edges), the APB side dropping its
