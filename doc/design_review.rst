@@ -6,7 +6,9 @@ working concrete cases through it. A second reading of the plan added
 findings S1 to S4. Each row gives the failing case, its severity, the fix
 that the specification carries, and the test or run that covers it. A row
 stays open until that test or run exists and passes. The status column names
-the run that last showed it.
+the run that last showed it. The bench runs are named as in the design
+description (``test=workload`` and so on), and the directed cases of the
+reference model run as ``test=case`` with the named case file.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +27,8 @@ the run that last showed it.
      - high
      - A meter write is a read-modify-write in its own slot and stamps the
        slot's tick. The whole word is forwarded.
-     - bench run ``test=meterwrite``
-     - open
+     - bench case ``meter_write``
+     - closed: bench in the sign-off of 26ff2dc
    * - R2
      - Table commands that each take a descriptor slot drop the rate to about
        523 M/s during a counter sweep.
@@ -35,7 +37,7 @@ the run that last showed it.
        slot. Meter and counter commands take idle slots, else one slot in
        4,096.
      - bench run ``test=sweep``
-     - open
+     - closed: bench in the sign-off of 26ff2dc
    * - R3
      - A short measuring window that holds a refresh slot reads under
        530 M/s.
@@ -43,20 +45,20 @@ the run that last showed it.
      - ``mdesc_per_s`` is measured over whole refresh intervals of at least
        32,768 cycles.
      - bench run ``test=workload``
-     - open
+     - closed: bench in the sign-off of 26ff2dc
    * - R4
      - A verdict FIFO of 9 to 11 entries cannot sustain the rate over the
        credit loop.
      - medium
      - 16 entries, against 13 needed at the latency limit.
      - bench runs ``test=workload`` and ``test=backpressure``
-     - open
+     - closed: bench in the sign-off of 26ff2dc
    * - R5
      - The pre-color of a non-AF arrival mapped to an AF PHB is undefined.
      - low
      - The BA map entry gives the pre-color for every ``{class, dscp}``.
-     - bench run ``test=rates``
-     - open
+     - bench case ``classify``
+     - closed: bench in the sign-off of 26ff2dc
    * - R6
      - A synchronous reset leaves a port open for one cycle, and registers
        behind a closed clock gate miss the reset.
@@ -65,7 +67,7 @@ the run that last showed it.
        which is also ORed into every clock-gate enable.
      - bench run ``test=resets``, gate-level runs from random starts, the
        four-state run after reset
-     - open
+     - closed: bench and gate simulation in the sign-off of 26ff2dc, four-state run
    * - R7
      - A core reset during a table command has no defined outcome, and a
        short reset can run a command twice.
@@ -73,14 +75,14 @@ the run that last showed it.
      - The command ends with an error and may have taken effect. ``rst_n``
        lasts at least 50 ns.
      - bench run ``test=resets``
-     - open
+     - closed: bench in the sign-off of 26ff2dc
    * - R8
      - A coarse tick and few fraction bits make a 2 Mbit/s class impossible.
      - medium
      - Tick of 256 cycles, 12-bit rates from 2.07 Mbit/s to 135 Gbit/s,
        tokens with 11 fraction bits.
-     - bench run ``test=rates``
-     - open
+     - bench case ``rates``
+     - closed: bench in the sign-off of 26ff2dc
    * - R9
      - The middle third's top row and the counter column do not fit the core
        height.
@@ -88,20 +90,20 @@ the run that last showed it.
      - Templates stacked with a comparator strip, BA map beside the meter
        datapath, strips free of macros along the thirds.
      - floorplan check in CI, global route of the placed design
-     - open
+     - closed: floorplan check, routed with no overflow (run 05)
    * - R10
      - An M6 strap width of 0.576 um is illegal, and the grid has no IR
        headroom to trade.
      - medium
      - M6 straps of 0.544 um, innermost M7 straps against the reserved band.
      - sign-off IR drop, the track table
-     - open
+     - closed: 2.27% in the sign-off of 26ff2dc, track table
    * - R11
      - The per-cycle logic budget of 780 ps is too generous.
      - low
      - RTL sized to 715 ps a cycle and 565 ps after an SRAM read.
      - placed timing at SS
-     - open
+     - closed: +59.6 ps at SS in the sign-off of 26ff2dc
    * - S1
      - An APB reset while a meter write waits for its slot clears the staged
        command, and the old command's acknowledge later meets a new request.
@@ -110,23 +112,23 @@ the run that last showed it.
        request. After an APB reset no command starts until the core side is
        idle.
      - bench run ``test=resets``
-     - open
+     - closed: bench in the sign-off of 26ff2dc
    * - S2
      - Traffic is accepted right after a core reset, before software has
        rewritten the tables, and is metered from stale state.
      - high
      - A traffic-enable bit in the core's control table, cleared by the core
        reset, holds ``desc_ready`` low until software sets it.
-     - bench runs ``test=resets`` and ``test=commands``
-     - open
+     - bench runs ``test=resets`` and ``test=registers``
+     - closed: bench in the sign-off of 26ff2dc
    * - S3
      - A meter write that keeps the tokens loses what the bucket earned since
        its last update, and the order of refill and replacement is open.
      - medium
      - Refill with the old rates first, then replace rates and bursts, clamp
        to the new bursts, stamp the tick.
-     - bench run ``test=meterwrite``
-     - open
+     - bench case ``meter_write``
+     - closed: bench in the sign-off of 26ff2dc
    * - S4
      - A core reset of three ``pclk`` edges can end before the request has
        dropped in the core, so the old command runs again.
@@ -134,4 +136,4 @@ the run that last showed it.
      - ``rst_n`` lasts at least 50 ns, and the core takes a request only after
        it has seen it low since its reset.
      - bench run ``test=resets``
-     - open
+     - closed: bench in the sign-off of 26ff2dc

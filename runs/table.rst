@@ -63,3 +63,25 @@ area without fill.
      - 12,051
      - 2,390
      - ``04_floorplan_48.rst``
+   * - 05
+     - 26ff2dc
+     - ECO on the routed database, GDS
+     - +59.6 (sign-off)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 0
+     - 0
+     - 18,320
+     - 2,749
+     - ``05_routing.rst``
+   * - 06
+     - 26ff2dc
+     - whole sign-off
+     - +59.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 18,320
+     - 2,749
+     - ``06_first_signoff.rst``
