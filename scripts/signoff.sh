@@ -26,8 +26,13 @@ check() {
 }
 
 # the sign-off passes only with its own verdict line
+# RECORD=1 writes the run's figures to runs/signoff.csv, to be committed after a change that moves them
 signoff_pass() {
-    signoff run signoff/tcb.toml -j "$threads" 2>&1 | tee "$logs/signoff.txt"
+    local record=()
+    if [ "${RECORD:-0}" = 1 ]; then
+        record=(--record)
+    fi
+    signoff run signoff/tcb.toml -j "$threads" "${record[@]}" 2>&1 | tee "$logs/signoff.txt"
     grep -q '^SIGNOFF PASS' "$logs/signoff.txt"
 }
 
