@@ -36,7 +36,7 @@ signoff_partial() {
 check model make model-check
 check function signoff_partial "$logs/function.txt" signoff/tcb.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff-function" -j "$threads"
 check place make place THREADS="$threads"
-check equivalence make eqcheck-place THREADS="$threads"
+check equivalence make equivalence-place THREADS="$threads"
 check early signoff_partial "$logs/early.txt" signoff/tcb.toml --early build/layout/2_place.def --out "$logs/signoff-early" -j "$threads"
 check floorplan make check-floorplan
 check reset-xcheck make reset-xcheck
