@@ -85,3 +85,25 @@ area without fill.
      - 18,320
      - 2,749
      - ``06_first_signoff.rst``
+   * - 07
+     - 7dd3870
+     - mutant survivors traced
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``07_survivors.rst``
+   * - 08
+     - 7dd3870
+     - ``make signoff`` from a clean checkout, 4 threads
+     - +59.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 18,320
+     - 2,749
+     - ``signoff.csv``
