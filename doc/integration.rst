@@ -127,8 +127,10 @@ Power
 The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide, a
 pair every 10.8 um in the outer thirds. The innermost pair of each side
 stands against the reserved band. The chip level joins them from above or
-from the side on M7 outside the band. The static drop inside the block is
-held to its share of the 3% budget per rail.
+from the side on M7 outside the band. The sign-off reads a static drop of
+2.27% (15.9 mV) per rail with ideal supplies at the M7 straps. Drops of the
+levels add, so the chip's grid above the straps must stay within the
+remaining 0.7% of the 3% budget, or the block's share must be renegotiated.
 
 Clocks and resets
 -----------------
@@ -180,5 +182,8 @@ Test
 
 In ``shift`` mode both clocks come from the tester at 10 ns, and ``scan_en``
 and ``test_mode`` are high. The eight chains are balanced within their clock
-domains: chains 0 to 6 on ``clk`` and chain 7 on ``pclk``. The run records
-give their lengths.
+domains: chains 0 to 6 on ``clk`` and chain 7 on ``pclk``. On the frozen
+layout chains 0 to 5 hold 430 flops, chain 6 holds 431 and chain 7 holds 572.
+The scan-shift check of ``make signoff`` writes each chain's order and
+polarity to ``build/checks/scan/chains.txt``. ASAP7's scan flops have only an
+inverted output, so a chain may come out inverted at its ``scan_out``.

@@ -758,4 +758,4 @@ the two of each reset synchronizer forms eight scan chains, seven on ``clk``
 and one on ``pclk``. ``test_mode`` takes each reset synchronizer out of the
 path, so the reset pins act directly, and ``scan_en`` opens every clock
 gate. Scan data enters at ``scan_in[i]`` and leaves at ``scan_out[i]``. The
-chain lengths and order are in the integration notes.
+chain lengths are in the integration notes.
