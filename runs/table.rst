@@ -98,7 +98,8 @@ area without fill.
      - ``07_survivors.rst``
    * - 08
      - 7dd3870
-     - ``make signoff`` from a clean checkout, 4 threads
+     - ``make signoff`` from a clean checkout, then the sign-off with the
+       lock and the record: SIGNOFF PASS
      - +59.6
      - 0
      - +10.1
@@ -106,4 +107,4 @@ area without fill.
      - 0
      - 18,320
      - 2,749
-     - ``signoff.csv``
+     - ``08_signoff_pass.rst``
