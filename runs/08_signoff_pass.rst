@@ -7,7 +7,7 @@ project's checks, in 30 minutes. It wrote ``runs/signoff.csv``. The layout
 was identical, byte for byte in its DEF, to the 8-thread build of run 06. The
 whole sign-off then ran again in the project's own checkout, with the lock
 compared and the figures held to the record, on the same layout (commit
-02e4897), in 13 minutes at 8 cores::
+7426a36, whose later commits change only documents), in 13 minutes at 8 cores::
 
     PASS  lock         2 of 2 items passed
     PASS  slack        42 of 42 items passed
