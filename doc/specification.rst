@@ -57,12 +57,12 @@ Sizing parameter
 
 ``RULES_PER_TEMPLATE`` (4 to 8, in the RTL package) sets the number of rule
 comparators. The requirements planned about 48,000 instances. The complete
-design at the largest setting, 8, synthesizes to about 12,300 cells with
-3,700 flip-flops and 2,000 um\ :sup:`2` of standard cells (run records,
-first synthesis), a quarter of that plan, and 4 rules would take it further
-away. The setting is therefore 8, and the planned size is corrected to about
-12,300 synthesized cells. The run records give the instance count after
-layout. The design was neither padded nor cut to reach the old figure. Most
+design at the largest setting, 8, synthesizes to 11,980 cells with 3,587
+flip-flops and about 2,000 um\ :sup:`2` of standard cells, a quarter of that
+plan, and 4 rules would take it further away. The setting is therefore 8,
+and the planned size is corrected to about 12,000 synthesized cells and
+18,300 placed cells after scan, the clock trees and repair (run records,
+runs 01 and 08). The design was neither padded nor cut to reach the old figure. Most
 of the difference against the plan's estimate comes from the classifier,
 which compares the template's read data directly instead of registering the
 512-bit word twice, and from the pipeline, which carries only the descriptor
