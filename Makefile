@@ -55,3 +55,9 @@ model-cases:
 	python3 model/cases.py --out tests/cases
 
 .PHONY: model-check model-cases
+
+# the testbench's runs on the RTL, as the sign-off builds and judges them
+bench:
+	signoff run signoff/$(TOP).toml --only design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
+
+.PHONY: bench
