@@ -29,6 +29,7 @@ $(PLATFORM)/inputs.sha256: FORCE
 platform: $(PLATFORM)/tech.lef
 
 include $(sort $(wildcard tools/*.mk))
+include tests/unit/unit.mk
 
 FORCE:
 

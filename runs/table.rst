@@ -108,3 +108,14 @@ area without fill.
      - 18,320
      - 2,749
      - ``08_signoff_pass.rst``
+   * - 09
+     - after 7426a36
+     - unit benches of the walker and tick wraps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``09_unit_wraps.rst``
