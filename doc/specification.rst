@@ -68,6 +68,12 @@ which compares the template's read data directly instead of registering the
 512-bit word twice, and from the pipeline, which carries only the descriptor
 fields that later stages need.
 
+The sign-off limits hold the synthesized cell count under 96,000, twice the
+first plan, because synthesis settings alone move a count by half. That
+figure is a ceiling that the design passes, not a size to reach. The same
+limits hold the die at 50,021 um\ :sup:`2` or less, the outline frozen at RTL
+freeze (264.276 x 189.270 um at 48% starting utilization).
+
 Clocks, resets and modes
 ------------------------
 

@@ -80,3 +80,8 @@ min = 530.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 22
+
+# outline frozen at RTL freeze: 264.276 x 189.270 um at 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 50021
