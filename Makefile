@@ -62,3 +62,29 @@ bench:
 	signoff run signoff/$(TOP).toml --only design,bench --out $(BUILD)/signoff-bench -j $(THREADS)
 
 .PHONY: bench
+
+# port timing of the Liberty views against flat timing of the routed netlist, one session a corner
+VIEW_TIMING_STA ?= sta
+VIEW_TIMING_INPUTS = $(addprefix $(HANDOFF_DIR)/,tcb.v tcb_func.sdc $(foreach corner,ss tt ff,tcb_$(corner).lib tcb_$(corner).spef)) \
+	flow/view_timing.py flow/view_timing.tcl
+VIEW_TIMING = python3 flow/view_timing.py --handoff $(HANDOFF_DIR) --platform $(LAYOUT_PLATFORM) --sta $(VIEW_TIMING_STA) \
+	--jobs $(THREADS)
+
+timing-views: $(HANDOFF_DIR)/timing_views.txt
+
+$(HANDOFF_DIR)/timing_views.txt: $(VIEW_TIMING_INPUTS)
+	$(VIEW_TIMING) --work $(HANDOFF_DIR)/timing_views > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# a view of another corner must fail the comparison: here the slow view is read at the fast corner
+timing-views-faults: $(VIEW_TIMING_INPUTS)
+	@if $(VIEW_TIMING) --work $(HANDOFF_DIR)/timing_views_fault --lib ff=$(HANDOFF_DIR)/tcb_ss.lib \
+		> $(HANDOFF_DIR)/timing_views_fault.txt; then \
+		echo "timing-views-faults: the comparison passed the slow view at FF"; exit 1; fi
+	@grep -q "^FAIL FF" $(HANDOFF_DIR)/timing_views_fault.txt \
+		|| { cat $(HANDOFF_DIR)/timing_views_fault.txt; echo "timing-views-faults: the comparison failed for another reason"; exit 1; }
+	@grep "^FAIL FF" $(HANDOFF_DIR)/timing_views_fault.txt | head -n 3
+	@echo "timing-views-faults: the slow view read at FF fails the comparison"
+
+.PHONY: timing-views timing-views-faults

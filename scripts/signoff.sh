@@ -45,6 +45,7 @@ check reset-xcheck-netlist make reset-xcheck-netlist NETLIST="$final.v"
 check clock-report make clock-report
 check vt-share make vt-share
 check track-table make track-table
+check timing-views make timing-views
 check floorplan make check-floorplan
 
 if [ "$failed" -ne 0 ]; then
