@@ -24,8 +24,8 @@ folder.
      - Content
    * - layout
      - ``tcb.gds``
-     - the merged layout, with the kit's cells as instances and the SRAM
-       macros as empty references
+     - the merged layout on M1 to M7, with the kit's cells as instances and
+       the SRAM macros as empty references
    * - abstract
      - ``tcb.lef``
      - signal pins on M4 and M5, the supply pins ``VDD`` and ``VSS`` as the
@@ -48,6 +48,13 @@ folder.
      - ``tech.lef``
      - the seven-layer technology that the block was built on
 
+The views of release 1.0 are those that ``make handoff`` built in the release
+run, from the commit that the release run names. Run 15
+(``runs/15_timing_views.rst``) built every view above at commit eab914d, from
+the RTL, constraints and layout scripts of the sign-off in run 08
+(``runs/08_signoff_pass.rst``), and compared the timing views with flat
+timing.
+
 The layout blocks M7 over the middle third so that the router keeps out of
 the reserved band. The abstract is written without that blockage, because the
 chip level must see the band as free. ``flow/check_abstract.py`` then reads
@@ -62,11 +69,22 @@ that no view takes the clock-to-output delay of another corner. The model is
 made from the functional constraints without their driving cells, because a
 driver on the clock port would be counted into every arc. The setup and hold
 checks of the input ports hold the block's derated paths, but the
-clock-to-output arcs carry no derate. With the chip level's own 5% derate on
-them, they give the block's flat timing within 1%. The model leaves out the
-exceptions given with ``-to``, which in ``func`` mode are the exceptions
-between ``clk`` and ``pclk`` inside the block and the bound on ``scan_out``. The scan ports have no arcs in ``func`` mode, so shift timing at
-the chip level uses the netlist, the parasitics and ``tcb_shift.sdc``.
+clock-to-output arcs carry no derate, so the chip level must apply its own 5%
+(0.95 early, 1.05 late) to them. With that derate, the views gave the slack
+of flat timing on the routed netlist within 1% of the clock period at SS, TT
+and FF in run 15. The largest gaps were on ``verdict_ready``, where the view
+is pessimistic by 5.0 to 8.2 ps in setup at every corner and by 5.6 ps in
+hold at SS. The timer that writes the views gives one gate on that path 8 ps
+more delay than the open timer does. Every other compared path was within
+1.7 ps. Without the derate, the register-to-port paths read up to 28 ps more
+slack than flat timing at SS. ``make timing-views`` makes this comparison
+again on the current layout.
+
+The model leaves out the exceptions given with ``-to``, which in ``func``
+mode are the exceptions between ``clk`` and ``pclk`` inside the block and the
+bound on ``scan_out``. The scan ports have no arcs in ``func`` mode, so shift
+timing at the chip level uses the netlist, the parasitics and
+``tcb_shift.sdc``.
 
 The kit has one set of extraction rules, so the three parasitic files hold
 the same extraction. The port delays of the constraint files refer to the
@@ -74,9 +92,32 @@ register nearest the mean clock arrival at all three corners
 (``-reference_pin``), and the driving cells are named without their library,
 so both files read at every corner.
 
-The seven-layer technology LEF is made at build time by the technology script
-from the installed kit's, without M8, M9, V7, V8 and V9. The chip level uses
-the same script, so the stock decks apply to both.
+Other hand-off items
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+     - Made again by
+   * - reduced technology
+     - ``flow/tech/seven_layer.py``
+     - ``make platform``, which writes ``build/platform/asap7_7m/tech.lef``
+       and the KLayout set-up
+   * - west and east pin order
+     - *Pin order* below, placed by ``flow/pins.tcl``
+     - ``make floorplan``, with the coordinates in
+       ``build/layout/1_floorplan.def``, and ``make check-floorplan``
+   * - M6 and M7 track table
+     - ``runs/track_table.rst``
+     - ``make track-table``, on the final routed layout
+
+The technology script builds the seven-layer LEF at build time from the
+installed kit's, without M8, M9, V7, V8 and V9 and nothing else. The chip
+level uses the same script, so the stock decks apply to both. The track
+table in the repository was measured on the layout of run 08, and
+``make track-table`` gave the same table on that of run 15.
 
 Pin order
 ---------
@@ -109,28 +150,30 @@ quarters of the height, with the handshake pins first:
      - ``scan_in[4]``, ``scan_out[4]`` to ``scan_in[6]``, ``scan_out[6]``
 
 The west and east pins are on M4 and the south pins on M5. The exact
-coordinates are in the abstract and in the placed DEF. The
-floorplan check holds every pin to its edge, layer and order.
+coordinates are in the abstract and in the placed DEF. The floorplan check
+holds every pin to its edge, layer and order, and passed on the layout of
+run 08.
 
 Reserved band
 -------------
 
 The chip level owns the M7 tracks over the middle third of the block's width
-(x from W/3 to 2W/3) for the slice-to-slice statistics bus. The block has no
-pin, wire or strap on M7 there. The layout database keeps a routing blockage
-over the band, which the abstract and the GDS do not carry, so the band is
-free for the chip level.
+(x from W/3 to 2W/3, 88.092 to 176.184 um in run 15) for the slice-to-slice
+statistics bus. The block has no pin, wire or strap on M7 there. The layout
+database keeps a routing blockage over the band, which the abstract and the
+GDS do not carry, so the band is free for the chip level.
 
 Power
 -----
 
 The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide, a
-pair every 10.8 um in the outer thirds. The innermost pair of each side
-stands against the reserved band. The chip level joins them from above or
-from the side on M7 outside the band. The sign-off reads a static drop of
-2.27% (15.9 mV) per rail with ideal supplies at the M7 straps. Drops of the
-levels add, so the chip's grid above the straps must stay within the
-remaining 0.7% of the 3% budget, or the block's share must be renegotiated.
+pair every 10.8 um in the outer thirds (the abstract of run 15). The
+innermost pair of each side stands against the reserved band. The chip level
+joins them from above or from the side on M7 outside the band. The sign-off
+reads a static drop of 2.27% (15.9 mV) per rail with ideal supplies at the
+M7 straps (run 06, and the same layout in run 08). Drops of the levels add,
+so the chip's grid above the straps must stay within the remaining 0.7% of
+the 3% budget, or the block's share must be renegotiated.
 
 Clocks and resets
 -----------------
@@ -138,8 +181,10 @@ Clocks and resets
 ``clk`` (0.943 ns) and ``pclk`` (10 ns) are asynchronous and enter on the
 south edge. Both resets are asserted asynchronously and released inside the
 block by its own synchronizers, so the chip level needs only to hold each
-reset low for its minimum length with both clocks running (``rst_n`` 50 ns,
-``presetn`` 30 ns).
+reset low for its minimum length with both clocks running: 50 ns (five
+``pclk`` periods) for ``rst_n`` and 30 ns (three ``pclk`` periods) for
+``presetn``. The lengths follow from the synchronizers that each reset must
+clear, as the specification derives them.
 
 Port timing
 -----------
@@ -174,8 +219,29 @@ Port timing
      - ``BUFx2_ASAP7_75t_L``, 10 fF
 
 Port delays count from the mean clock arrival at the block's registers. The
-parser abuts the west edge, and the traffic manager lies across the spine from
-the east edge, which its larger budget covers.
+constraints name the register nearest that mean (``-reference_pin``), and the
+chip level must time the views' ports against a clock that arrives at that
+register's time after the clock pin. Run 15 measured it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, early and late
+     - ``pclk``, early and late
+   * - SS
+     - 250.1 ps, 292.3 ps
+     - 133.9 ps, 155.4 ps
+   * - TT
+     - 187.2 ps, 217.3 ps
+     - 103.4 ps, 119.3 ps
+   * - FF
+     - 151.5 ps, 174.7 ps
+     - 86.8 ps, 99.6 ps
+
+The late figure serves setup and the early one hold. The parser abuts the
+west edge, and the traffic manager lies across the spine from the east edge,
+which its larger budget covers.
 
 Test
 ----
@@ -183,7 +249,26 @@ Test
 In ``shift`` mode both clocks come from the tester at 10 ns, and ``scan_en``
 and ``test_mode`` are high. The eight chains are balanced within their clock
 domains: chains 0 to 6 on ``clk`` and chain 7 on ``pclk``. On the frozen
-layout chains 0 to 5 hold 430 flops, chain 6 holds 431 and chain 7 holds 572.
-The scan-shift check of ``make signoff`` writes each chain's order and
-polarity to ``build/checks/scan/chains.txt``. ASAP7's scan flops have only an
-inverted output, so a chain may come out inverted at its ``scan_out``.
+layout chains 0 to 5 hold 430 flops, chain 6 holds 431 and chain 7 holds 572
+(run 08). The scan-shift check of ``make signoff`` writes each chain's order
+and polarity to ``build/checks/scan/chains.txt``. ASAP7's scan flops have
+only an inverted output, so a chain may come out inverted at its
+``scan_out``.
+
+Estimates
+---------
+
+The SRAMs have a typical view only and no power model. The constraints derate
+their delays by 10% in place of 5%, and the power figures use the stated 4 mW
+per 256x128, 2.5 mW per 256x64 or 64x256 and 1.5 mW per smaller macro. The
+following figures rest on them and are estimates:
+
+- the block's static IR drop and the share of the 3% budget that it leaves
+  to the chip level (*Power*)
+- the block's power of 135.6 mW at TT on the workload, of which 129.0 mW is
+  the SRAMs' (run 06)
+- every internal path that starts or ends at an SRAM, which the sign-off
+  times in the block (run 08)
+
+No port path that run 15 compared passes through an SRAM, so the port arcs
+of the timing views do not rest on the SRAMs' views.

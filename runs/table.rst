@@ -119,3 +119,14 @@ area without fill.
      -
      -
      - ``09_unit_wraps.rst``
+   * - 15
+     - eab914d
+     - hand-off views against flat timing at SS, TT and FF
+     -
+     -
+     -
+     -
+     -
+     - 18,320
+     - 2,749
+     - ``15_timing_views.rst``
