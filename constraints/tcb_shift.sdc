@@ -10,17 +10,17 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set apb_edge [at_mean_arrival pclk]
 
-# scan chains 0 to 6
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core_edge -max 4500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core_edge -max 4500 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# scan chains 0 to 5
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay {*}$core_edge -max 4500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay {*}$core_edge -max 4500 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 
-# scan chain 7
-set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[7]}]
-set_input_delay {*}$apb_edge -max 4500 [get_ports {scan_in[7]}]
-set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[7]}]
-set_output_delay {*}$apb_edge -max 4500 [get_ports {scan_out[7]}]
+# scan chains 6 and 7
+set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[6] scan_in[7]}]
+set_input_delay {*}$apb_edge -max 4500 [get_ports {scan_in[6] scan_in[7]}]
+set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[6] scan_out[7]}]
+set_output_delay {*}$apb_edge -max 4500 [get_ports {scan_out[6] scan_out[7]}]
 
 # functional ports
 # the tester holds the functional inputs still and does not sample the functional outputs while

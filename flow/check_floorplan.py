@@ -18,7 +18,7 @@ STRIP_HALF_WIDTH = 5.0
 COMPARATOR_STRIP = 20.0
 EAST_EDGE_ROWS = 12.0
 MIDDLE_SPAN = (0.2, 0.8)
-CORE_CHAINS = 7
+CHAIN_DOMAINS = ["clk"] * 6 + ["pclk"] * 2
 SCAN_ENABLE_FANOUT = 128
 DROPPED_LAYERS = {"M8", "M9", "V7", "V8", "V9"}
 ORIENTATIONS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
@@ -496,7 +496,7 @@ def check_scan(report, plan):
     chains = []
     seen = set()
     problems = []
-    for index in range(CORE_CHAINS + 1):
+    for index in range(len(CHAIN_DOMAINS)):
         net = netlist.net_of.get(("PIN", f"scan_in[{index}]"))
         order = []
         while True:
@@ -519,18 +519,20 @@ def check_scan(report, plan):
                  f"{len(chains)} chains from scan_in to scan_out hold all {len(scan_flops)} scan flops")
 
     domains = []
-    for index, order in enumerate(chains):
+    lengths = {}
+    for index, (order, expected) in enumerate(zip(chains, CHAIN_DOMAINS)):
         clocks = {netlist.clock_source(flop) for flop in order}
-        expected = "pclk" if index == CORE_CHAINS else "clk"
         if clocks != {expected}:
             domains.append(f"chain {index} clocked by {sorted(clocks)}")
-    lengths = [len(order) for order in chains[:CORE_CHAINS]]
-    balanced = bool(lengths) and max(lengths) - min(lengths) <= 1
+        lengths.setdefault(expected, []).append(len(order))
+    balanced = all(max(group) - min(group) <= 1 for group in lengths.values())
+    balanced = balanced and max(lengths.get("pclk", [0])) <= max(lengths.get("clk", [0]))
     report.check("scan.domains", not domains and balanced,
-                 f"core chains of {lengths} flops, APB chain of {len(chains[-1])}" + (f"; {domains}" if domains else ""))
+                 "; ".join(f"{domain} chains of {group} flops" for domain, group in lengths.items())
+                 + (f"; {domains}" if domains else ""))
 
-    endings = [f"chain {index} ends on {order[-1]}" for index, order in enumerate(chains)
-               if order and netlist.first_stage(order[-1], "pclk" if index == CORE_CHAINS else "clk")]
+    endings = [f"chain {index} ends on {order[-1]}" for index, (order, domain) in enumerate(zip(chains, CHAIN_DOMAINS))
+               if order and netlist.first_stage(order[-1], domain)]
     report.check("scan.ends", not endings, "; ".join(endings) if endings else "no chain ends on a synchronizer's first stage")
 
     tree = {}

@@ -39,8 +39,8 @@ set centre [expr {$die_width / 2}]
 spread_pins {test_mode scan_en clk rst_n} M5 south [expr {$centre - 2.0}] [expr {$centre + 1.0}]
 
 # APB group either side of them, south of the APB engine
-set apb_west [concat scan_in\[7\] apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] presetn pclk]
-set apb_east [concat [bus apb_prdata 32] apb_pready apb_pslverr scan_out\[7\]]
+set apb_west [concat scan_in\[6\] scan_in\[7\] apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] presetn pclk]
+set apb_east [concat [bus apb_prdata 32] apb_pready apb_pslverr scan_out\[6\] scan_out\[7\]]
 spread_pins $apb_west M5 south [expr {$third + 8.0}] [expr {$centre - 4.0}]
 spread_pins $apb_east M5 south [expr {$centre + 4.0}] [expr {2 * $third - 8.0}]
 
@@ -50,7 +50,7 @@ foreach chain {0 1 2 3} {
     lappend west_chains scan_in\[$chain\] scan_out\[$chain\]
 }
 set east_chains {}
-foreach chain {4 5 6} {
+foreach chain {4 5} {
     lappend east_chains scan_in\[$chain\] scan_out\[$chain\]
 }
 spread_pins $west_chains M5 south 8.0 [expr {$third - 8.0}]

@@ -206,7 +206,7 @@ def reconnect(text, changes):
 
 def make_fault(chains, kind, netlist, faulty):
     text = open(netlist).read()
-    longest = sorted(chains[:-1], key=lambda chain: len(chain.flops))[-1]
+    longest = max((chain for chain in chains if chain.domain == "clk"), key=lambda chain: len(chain.flops))
     middle = len(longest.flops) // 2
     if kind == "cut":
         first = longest.flops[middle]

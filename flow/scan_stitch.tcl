@@ -1,4 +1,3 @@
-set core_chains 7
 set band_height 2.16
 
 # clock port that reaches a pin, through buffers, inverters and clock gates
@@ -103,16 +102,19 @@ foreach inst [$block getInsts] {
     dict lappend domains $domain [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# seven core chains over slices of equal count from west to east, and the APB chain
+# chains of each domain over slices of equal count from west to east, numbered in this order
+# The APB domain takes two of the eight chains, so that its chains are no longer than the core's.
+set domain_chains {clk 6 pclk 2}
 set chains {}
-set core_flops [lsort -real -index 1 [dict get $domains clk]]
-set count [llength $core_flops]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * $count / $core_chains}]
-    set last [expr {($chain + 1) * $count / $core_chains - 1}]
-    lappend chains [list clk [chain_order [lrange $core_flops $first $last]]]
+foreach {domain chain_count} $domain_chains {
+    set flops [lsort -real -index 1 [dict get $domains $domain]]
+    set count [llength $flops]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set first [expr {$chain * $count / $chain_count}]
+        set last [expr {($chain + 1) * $count / $chain_count - 1}]
+        lappend chains [list $domain [chain_order [lrange $flops $first $last]]]
+    }
 }
-lappend chains [list pclk [chain_order [dict get $domains pclk]]]
 
 set index 0
 foreach chain $chains {
