@@ -100,13 +100,13 @@ quarters of the height, with the handshake pins first:
    * - south, west third
      - ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[3]``, ``scan_out[3]``
    * - south, middle third
-     - ``scan_in[7]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
-       ``apb_paddr[0..11]``, ``apb_pwdata[0..31]``, ``presetn``, ``pclk``,
-       then ``test_mode``, ``scan_en``, ``clk``, ``rst_n`` at the center,
-       then ``apb_prdata[0..31]``, ``apb_pready``, ``apb_pslverr``,
-       ``scan_out[7]``
+     - ``scan_in[6]``, ``scan_in[7]``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_paddr[0..11]``, ``apb_pwdata[0..31]``,
+       ``presetn``, ``pclk``, then ``test_mode``, ``scan_en``, ``clk``,
+       ``rst_n`` at the center, then ``apb_prdata[0..31]``, ``apb_pready``,
+       ``apb_pslverr``, ``scan_out[6]``, ``scan_out[7]``
    * - south, east third
-     - ``scan_in[4]``, ``scan_out[4]`` to ``scan_in[6]``, ``scan_out[6]``
+     - ``scan_in[4]``, ``scan_out[4]``, ``scan_in[5]``, ``scan_out[5]``
 
 The west and east pins are on M4 and the south pins on M5. The exact
 coordinates are in the abstract and in the placed DEF. The
@@ -181,9 +181,30 @@ Test
 ----
 
 In ``shift`` mode both clocks come from the tester at 10 ns, and ``scan_en``
-and ``test_mode`` are high. The eight chains are balanced within their clock
-domains: chains 0 to 6 on ``clk`` and chain 7 on ``pclk``. On the frozen
-layout chains 0 to 5 hold 430 flops, chain 6 holds 431 and chain 7 holds 572.
+and ``test_mode`` are high. Each chain is clocked by one of them, and the
+chains of a clock are balanced. The longest chain takes 502 shift cycles, so
+one pattern loads in 5.02 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Ports on the south edge
+   * - 0 to 3
+     - ``clk``
+     - 501 (chain 0) or 502
+     - west third
+   * - 4, 5
+     - ``clk``
+     - 502
+     - east third
+   * - 6, 7
+     - ``pclk``
+     - 286
+     - middle third, with the APB group
+
 The scan-shift check of ``make signoff`` writes each chain's order and
 polarity to ``build/checks/scan/chains.txt``. ASAP7's scan flops have only an
 inverted output, so a chain may come out inverted at its ``scan_out``.

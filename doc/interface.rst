@@ -112,7 +112,7 @@ Ports
      - in
      - 8
      -
-     - scan chain inputs (chains 0 to 6 on ``clk``, chain 7 on ``pclk``)
+     - scan chain inputs (chains 0 to 5 on ``clk``, chains 6 and 7 on ``pclk``)
    * - ``scan_out``
      - out
      - 8
@@ -754,8 +754,8 @@ Test mode
 ---------
 
 In ``shift`` mode (``scan_en`` and ``test_mode`` high) every flip-flop but
-the two of each reset synchronizer forms eight scan chains, seven on ``clk``
-and one on ``pclk``. ``test_mode`` takes each reset synchronizer out of the
+the two of each reset synchronizer forms eight scan chains, six on ``clk``
+and two on ``pclk``. ``test_mode`` takes each reset synchronizer out of the
 path, so the reset pins act directly, and ``scan_en`` opens every clock
 gate. Scan data enters at ``scan_in[i]`` and leaves at ``scan_out[i]``. The
 chain lengths are in the integration notes.

@@ -556,10 +556,49 @@ Scan
 ----
 
 Every flop is a scan flop except the two flops of each reset synchronizer.
-There are eight chains, seven on ``clk`` and one on ``pclk``, balanced within
-each domain and stitched by location after global placement. Chains never mix
-the two clocks, so no lockup latch is needed, and no chain ends on a
-synchronizer's first stage. In ``shift`` mode ``test_mode`` takes the reset
-synchronizers out of the path and ``scan_en`` opens every clock gate through
-its test-enable pin. The scan ports stand in the RTL with ``scan_out`` tied
-low until stitching.
+The block has eight chains, stitched by location after global placement:
+chains 0 to 5 on ``clk`` and chains 6 and 7 on ``pclk``. Within a domain the
+flops are cut into slices of equal count from west to east, one chain each.
+In ``shift`` mode ``test_mode`` takes the reset synchronizers out of the path
+and ``scan_en`` opens every clock gate through its test-enable pin. The scan
+ports stand in the RTL with ``scan_out`` tied low until stitching. No chain
+ends on a synchronizer's first stage.
+
+The longest chain sets the shift cycles of a pattern, and the eight port
+pairs are fixed. The split of chains between the domains is chosen to make
+the longest chain as short as possible while no chain mixes the clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains on ``clk`` and ``pclk``
+     - ``clk`` chain length
+     - ``pclk`` chain length
+     - Shift cycles per pattern
+   * - 7 and 1
+     - 430 or 431
+     - 572
+     - 572
+   * - 6 and 2
+     - 501 or 502
+     - 286
+     - 502
+   * - 5 and 3
+     - 602 or 603
+     - 190 or 191
+     - 603
+
+The table counts the 3,011 ``clk`` and 572 ``pclk`` scan flops of the frozen
+netlist. Six and two, the split in use, shortens a pattern by 12% against
+seven and one.
+
+Chains that mixed the clocks could hold 447 or 448 flops each, 54 cycles
+fewer per pattern. Each change of clock within a chain would need a lockup
+latch, and the ``shift`` constraints would have to time ``clk`` and ``pclk``
+as one tester clock, whereas every mode now treats them as asynchronous and
+checks no hold between them. The ``pclk`` tree reaches its registers more
+than 100 ps ahead of the ``clk`` tree at SS, and the two trees are built
+separately, so every latch would stand on a hold path between trees that no
+other mode times. The crossing check would also need a ``shift`` entry for
+flop-to-flop paths between the clocks with no synchronizer. A further 11% of
+shift time does not justify that, so the chains keep to one clock each.

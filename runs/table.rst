@@ -119,3 +119,15 @@ area without fill.
      -
      -
      - ``09_unit_wraps.rst``
+   * - 13
+     - 5b5034c
+     - ECO on the routed database, then the sign-off's crossings, slack and
+       electrical checks
+     - +53.9 (sign-off)
+     - 0
+     - +11.9 (sign-off, FF)
+     - 0
+     - 0
+     - 17,410
+     - 2,657
+     - ``13_scan_balance.rst``
