@@ -599,6 +599,6 @@ as one tester clock, whereas every mode now treats them as asynchronous and
 checks no hold between them. The ``pclk`` tree reaches its registers more
 than 100 ps ahead of the ``clk`` tree at SS, and the two trees are built
 separately, so every latch would stand on a hold path between trees that no
-other mode times. The crossing check would also need a ``shift`` entry for
-flop-to-flop paths between the clocks with no synchronizer. A further 11% of
+other mode times. The sign-off's crossing check does not search ``shift``
+mode, so those new constraints alone would guard the paths. A further 11% of
 shift time does not justify that, so the chains keep to one clock each.
