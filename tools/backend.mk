@@ -85,9 +85,10 @@ $(LAYOUT_DIR)/%.gds: $(LAYOUT_DIR)/%.def flow/gds.py build/platform/asap7_7m/tec
 	@tail -n 1 $(LAYOUT_DIR)/$*_gds.log
 
 # insertion delay, skew, port registers, SRAM lead and clock slew by mode and corner, in the open timer
-$(LAYOUT_DIR)/%_clocks.txt: $(LAYOUT_DIR)/%.def flow/clock_report.py flow/clock_measure.tcl $(BACKEND_SDC_FILES)
+$(LAYOUT_DIR)/%_clocks.txt: $(LAYOUT_DIR)/%.def flow/clock_report.py flow/clock_measure.tcl flow/hold_buffers.py $(BACKEND_SDC_FILES)
 	PLATFORM_DIR=$(BACKEND_PLATFORM) TECH_LEF=$(abspath build/platform/asap7_7m/tech.lef) THREADS=$(LAYOUT_THREADS) \
-	python3 flow/clock_report.py $< --work $(LAYOUT_DIR)/$*_clocks --openroad $(LAYOUT_OPENROAD) > $@.new \
+	python3 flow/clock_report.py $< --work $(LAYOUT_DIR)/$*_clocks --openroad $(LAYOUT_OPENROAD) \
+		$(addprefix --lef ,$(BACKEND_LEFS)) > $@.new \
 		|| { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
