@@ -38,10 +38,79 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# The input registers behind the west pins and the read-data registers beside each SRAM column
+# run the height of the die behind one clock gate each. The far leaves of such a subtree come
+# last at every corner, and most at FF, where wire delay does not scale with the cells. Each
+# gate whose registers span more than 50 um is copied, a copy for each stretch of its registers,
+# and every copy sits in the middle of its own registers.
+set longest_reach 50.0
+set gate_copies 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm]
+        }
+    }
+    if {[llength $sinks] < 2} {
+        continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span [expr {max($width, $height)}]
+    if {$span <= $longest_reach} {
+        continue
+    }
+    set axis [expr {$height >= $width ? 1 : 0}]
+    set sinks [lsort -real -index $axis $sinks]
+    set parts [expr {int(ceil($span / $longest_reach))}]
+    set share [expr {double([llength $sinks]) / $parts}]
+    for {set part 0} {$part < $parts} {incr part} {
+        set group [lrange $sinks [expr {round($part * $share)}] [expr {round(($part + 1) * $share) - 1}]]
+        if {$part == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy_$part]
+            foreach pin {CLK ENA SE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block [$gated_net getName]_copy_$part]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr gate_copies
+        }
+        set center_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+        set center_y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        $gate setLocation [expr {round($center_x * $dbu)}] [expr {round($center_y * $dbu)}]
+        $gate setPlacementStatus PLACED
+    }
+    puts [format "cts: %s copied into %d for %d registers over %.0f um" [$inst getName] $parts [llength $sinks] $span]
+}
+global_connect
+detailed_placement
+puts "cts: $gate_copies clock gate copies"
+
 # register trees
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-clock_tree_synthesis {*}[tree_bounds 25 55] -sink_clustering_size 24
+# Behind the clock gates the tree builder picks drive 2 and 3 buffers, whose slow edges on long
+# leaf wires make the gated leaves come last, so the trees are built of drive 4 and up. The builder
+# balances at the slow corner only, and the tree is evened out again across the corners.
+set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+clock_tree_synthesis {*}[tree_bounds 25 55] -sink_clustering_size 24 -buf_list $tree_buffers
+balance_clock_tree 25 55
 
 # SRAM tree, from its own root at the port
 set clock_net [$block findNet clk]
@@ -60,7 +129,7 @@ $sram_root setPlacementStatus PLACED
 global_connect
 detailed_placement
 estimate_parasitics -placement
-clock_tree_synthesis {*}[tree_bounds 25 40] -clk_nets sram_clk
+clock_tree_synthesis {*}[tree_bounds 25 40] -clk_nets sram_clk -buf_list $tree_buffers
 report_cts
 
 # register mean, first and last SRAM, and the lead of the last SRAM
@@ -108,10 +177,12 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 report_corners cts_tree
 
-# repair at both corners
+# Repair at both corners. Placement estimates read some port and scan paths 10 to 20 ps short
+# at FF, so hold is repaired here only to sign-off's own uncertainty, 5 ps under the layout's,
+# and the ECO stage adds the rest on extracted wires.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin -5
 detailed_placement
 check_placement
 global_connect

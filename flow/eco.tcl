@@ -2,11 +2,12 @@ set flow_dir [file dirname [file normalize [info script]]]
 set load_db $::env(RESULTS_DIR)/6_final.odb
 source $flow_dir/backend_setup.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 
-# timing on extracted wires, with the fill out of the way
+# timing on extracted wires, with the fill out of the way, and the port budgets on them
 remove_fillers
 extract_for_timing 7_eco_start
+read_sdc $::env(SDC)
+read_spef $::env(RESULTS_DIR)/7_eco_start.spef
 report_corners eco_start
 
 # where each net's pins stand
@@ -30,11 +31,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The margins cover the few ps by which sign-off's extraction reads slack apart from ours.
+# The setup margin covers the few ps by which sign-off's extraction reads slack apart from ours.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin -0.1
 
 # only new and resized cells move
 set locked {}
