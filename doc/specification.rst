@@ -297,6 +297,13 @@ the 5% derate. After an SRAM read, whose 218 ps clock-to-output becomes
 240 ps with its 10% derate, about 565 ps are left. The RTL is sized to these
 figures.
 
+Hold carries 8 ps of uncertainty at every corner. Layout repairs it to that
+figure on placement estimates after the clock tree, and to 5 ps more on
+extracted wires after routing, which covers the few picoseconds by which the
+sign-off's reading differs from the layout's. No path is padded beyond that
+target. Global routing repairs setup only, because its estimate of the gated
+clock leaves reads them up to 75 ps late at FF against extraction.
+
 Standard cells are LVT, with SLVT only on paths that need it and at most 28%
 of the cells.
 
@@ -542,15 +549,54 @@ Clock tree
 
 The ``clk`` root is at the center of the middle third, fed from the south
 edge. A balanced trunk reaches the four quadrants, and clock gates sit beside
-the register groups they gate. Insertion delay at SS is aimed at 300 ps or
-less, with skew among registers under 40 ps, and port registers on the west
-and east edges within 30 ps of the mean arrival. SRAM clock pins are tapped
-about 60 ps ahead of the registers, which covers the SRAMs' 50 ps hold
-requirement without rows of hold buffers and costs only the short
-register-to-SRAM setup paths. At FF the early tap is only about 35 ps, so
-hold into the SRAMs is thin and is checked at the first tree. Clock-pin slew
-stays under 60 ps at the typical corner. ``pclk`` has a small tree near the
-south edge.
+the register groups they gate. A clock gate whose registers stretch over more
+than 50 um is copied, one copy for each stretch, because the far leaves of a
+long gated subtree come last at every corner. The input registers behind the
+west pins and the read-data registers beside each SRAM column run the height
+of the die, and each of their gates becomes four. Tree buffers are of drive 4
+or more. The SRAM clock pins hang on a tree of their own from the port, and
+buffers ahead of the register tree hold the registers back until the last
+SRAM leads by about 60 ps at SS. ``pclk`` has a small tree near the south
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Budget
+     - Corners
+   * - insertion delay, mean of the registers
+     - 300 ps or less
+     - SS
+   * - skew among registers
+     - under 40 ps
+     - SS, TT, FF
+   * - port registers from the mean
+     - 30 ps or less
+     - SS, TT, FF
+   * - lead of the last SRAM clock pin before the register mean
+     - 20 ps or more
+     - SS, TT, FF
+   * - slew at register and SRAM clock pins
+     - under 60 ps
+     - TT
+
+The skew budget at SS comes from the timing budget above. At TT and FF setup
+has over 150 ps in hand, and the same 40 ps keeps the hold repair of
+register-to-register and shift paths small. The chip level times the ports
+against the mean arrival, so a port register's offset from it changes the
+port's hold or setup by as much. The 30 ps budget keeps that within about 3%
+of the period, inside the sign-off's bound of 5% (47 ps).
+
+The SRAM lead exists for hold into the SRAMs, which is 50 ps at every corner
+in their views. At FF a register's clock-to-output is about 30 ps and the
+hold uncertainty 8 ps, so a lead of 28 ps would meet hold on a path of no
+delay. The shortest register-to-SRAM path, a wire and one gate, adds at least
+8 ps, so 20 ps is enough at FF and more than enough at the slower corners,
+where the clock-to-output is longer. The lead shrinks towards FF because the
+SRAM tree crosses the die and its wire delay does not scale with the cells,
+while the register tree's buffers do. The earlier plan of 35 ps at FF was an
+estimate of that shrinkage, not a bound from hold.
 
 Scan
 ----

@@ -16,7 +16,7 @@ CORNERS = ["SS", "TT", "FF"]
 MOST_INSERTION_PS = 300.0
 MOST_SKEW_PS = 40.0
 MOST_PORT_OFFSET_PS = 30.0
-LEAST_SRAM_LEAD_PS = {"SS": 60.0, "TT": 35.0, "FF": 20.0}
+LEAST_SRAM_LEAD_PS = 20.0
 MOST_PIN_SLEW_PS = 60.0
 
 # An input's hold at FF needs its path to cover the capture register's lag behind the mean arrival,
@@ -135,9 +135,9 @@ def main():
                 if max(offsets, default=0.0) > MOST_PORT_OFFSET_PS:
                     failures.append(f"{mode} {corner} {clock}: a port register {max(offsets):.1f} ps from the mean, "
                                     f"over {MOST_PORT_OFFSET_PS:g} ps")
-                if leads and min(leads) < LEAST_SRAM_LEAD_PS[corner]:
+                if leads and min(leads) < LEAST_SRAM_LEAD_PS:
                     failures.append(f"{mode} {corner} {clock}: an SRAM leads by {min(leads):.1f} ps, "
-                                    f"under {LEAST_SRAM_LEAD_PS[corner]:g} ps")
+                                    f"under {LEAST_SRAM_LEAD_PS:g} ps")
             if mode == "func" and corner == "FF" and args.lef:
                 failures += check_port_buffers(port_buffers, sinks)
             if corner == "TT":
@@ -168,8 +168,8 @@ def main():
             print(f"  {failure}")
         return 1
     print(f"\nPASS: insertion at most {args.most_insertion:g} ps at SS; skew under {args.most_skew:g} ps, port registers "
-          f"within {MOST_PORT_OFFSET_PS:g} ps of the mean and SRAM leads of at least "
-          f"{', '.join(f'{lead:g} ps at {corner}' for corner, lead in LEAST_SRAM_LEAD_PS.items())} in every mode; "
+          f"within {MOST_PORT_OFFSET_PS:g} ps of the mean and SRAM leads of at least {LEAST_SRAM_LEAD_PS:g} ps at every "
+          f"corner in every mode; "
           f"register and SRAM clock pins under {MOST_PIN_SLEW_PS:g} ps at TT; hold buffers on input paths within "
           f"what their registers' lag explains at FF")
     if not limited:
