@@ -248,9 +248,8 @@ Test
 
 In ``shift`` mode both clocks come from the tester at 10 ns, and ``scan_en``
 and ``test_mode`` are high. Each chain is clocked by one of them, and the
-chains of a clock are balanced. The longest chain takes 502 shift cycles (run
-13), so
-one pattern loads in 5.02 us.
+chains of a clock are balanced. The longest chain takes 502 shift cycles
+(run 13), so one pattern loads in 5.02 us.
 
 .. list-table::
    :header-rows: 1
