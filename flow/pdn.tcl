@@ -16,7 +16,13 @@ set m7 [[ord::get_db_tech] findLayer M7]
 odb::dbObstruction_create $block $m7 \
     [expr {round($third * $dbu)}] 0 [expr {round(2 * $third * $dbu)}] [$die yMax]
 
-# core grid: rails, M5 and M6 pairs every 5.4 um, M7 pairs every 10.8 um in the outer thirds
+# core grid: rails, M5 pairs every 2.7 um, M6 pairs every 5.4 um and twice as dense over the
+# middle third, M7 pairs every 10.8 um in the outer thirds
+set m6_width 0.544
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.5
+set m6_middle_offset [expr {$m6_offset + $m6_pitch / 2}]
 set m7_width 0.544
 set m7_spacing 0.096
 set m7_pitch 10.8
@@ -34,8 +40,9 @@ set east_offset [expr {2 * $third + $band_spacing + $m7_width / 2 - $core_left}]
 define_pdn_grid -name core -voltage_domains CORE -pins M7 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_middle_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
     -offset $west_offset -number_of_straps [expr {2 * $west_sets}] -starts_with POWER
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
@@ -51,5 +58,25 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
+# The middle third has no M7 and is fed sideways over M6, so it takes the second M6 pairs, out to
+# the innermost M7 pair of either side. pdngen draws a grid's straps over the whole core, so
+# blockages in the outer thirds, over the second pairs only, cut them back while it runs.
+set m6 [[ord::get_db_tech] findLayer M6]
+set m6_pair [expr {2 * $m6_width + $m6_spacing}]
+set inner_west [expr {$third - $band_spacing - $m7_pair - 0.5}]
+set inner_east [expr {2 * $third + $band_spacing + $m7_pair + 0.5}]
+set first_gap [expr {[$core yMin] / double($dbu) + $m6_middle_offset - $m6_width / 2 - 0.1}]
+set gap_blockages {}
+for {set y $first_gap} {$y < [$core yMax] / double($dbu)} {set y [expr {$y + $m6_pitch}]} {
+    foreach {left right} [list 0 $inner_west $inner_east $die_width] {
+        lappend gap_blockages [odb::dbObstruction_create $block $m6 [expr {round($left * $dbu)}] \
+            [expr {round($y * $dbu)}] [expr {round($right * $dbu)}] [expr {round(($y + $m6_pair + 0.2) * $dbu)}]]
+    }
+}
+
 pdngen
+
+foreach blockage $gap_blockages {
+    odb::dbObstruction_destroy $blockage
+}
 check_supplies floorplan
