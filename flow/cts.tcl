@@ -16,6 +16,22 @@ proc clock_arrival {pin corner} {
 buffer_ports -inputs -outputs
 detailed_placement
 
+# buffer_ports passes over a port that already drives a buffer of the placement's repair, and
+# setup repair may remove that buffer later, which leaves the port facing logic and fails the
+# sign-off. The buffer at every port is therefore kept from here on.
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set_dont_touch [get_cells [$inst getName]]
+        }
+    }
+}
+
 # SRAMs off the register tree
 set sram_pins {}
 foreach inst [$block getInsts] {
