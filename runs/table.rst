@@ -119,3 +119,15 @@ area without fill.
      -
      -
      - ``09_unit_wraps.rst``
+   * - 12
+     - f61ae83
+     - ECO on the routed database, IR drop, slack, routing and decks of the
+       new grid
+     - +54.0 (sign-off)
+     - 0
+     - +1.8 (sign-off, FF)
+     - 0
+     - 0
+     - 18,452
+     - 2,759
+     - ``12_ir_drop.rst``
