@@ -127,10 +127,15 @@ Power
 The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide, a
 pair every 10.8 um in the outer thirds. The innermost pair of each side
 stands against the reserved band. The chip level joins them from above or
-from the side on M7 outside the band. The sign-off reads a static drop of
-2.27% (15.9 mV) per rail with ideal supplies at the M7 straps. Drops of the
-levels add, so the chip's grid above the straps must stay within the
-remaining 0.7% of the 3% budget, or the block's share must be renegotiated.
+from the side on M7 outside the band.
+
+Drops of the levels add, so the static drop budget of 3% (21 mV at 0.7 V)
+per rail is shared. The block takes 1.5% (10.5 mV) from its M7 straps to its
+cells, and the chip's grid down to the straps keeps the other 1.5%
+(10.5 mV). The sign-off reads 1.21% (8.45 mV) per rail in the block with
+ideal supplies at the M7 straps (run 12), an estimate that rests on the
+SRAMs' stated power. The block draws 135 mW on the workload (run 12), 193 mA
+per rail.
 
 Clocks and resets
 -----------------

@@ -510,11 +510,12 @@ Power grid
    * - M1, M2
      - standard-cell rails
    * - M5
-     - vertical straps, 0.12 um, a pair every 5.4 um, and straps over each
+     - vertical straps, 0.12 um, a pair every 2.7 um, and straps over each
        macro's M4 supply pins
    * - M6
-     - horizontal straps, 0.544 um, a pair every 5.4 um, across the whole
-       width
+     - horizontal straps, 0.544 um, a pair every 5.4 um across the whole
+       width, and over the middle third a second pair between each two, from
+       the innermost M7 pair of one side to that of the other
    * - M7
      - vertical straps, 0.544 um, a pair every 10.8 um, in the outer thirds
        only, with the innermost VDD and VSS straps of each side against the
@@ -524,18 +525,36 @@ M6 and M7 have a track pitch of 64 nm, so a 0.544 um strap with the
 wide-metal spacing on either side takes about 10.5 tracks. A pair every
 10.8 um (169 tracks) then takes about 12 to 13% of the M7 tracks in the outer
 thirds and 8.4% of all M7 tracks, under the 20% limit in either count. The M6
-pair every 5.4 um takes about 25% of the M6 tracks. The measured track table
-of the run records gives grid, reservation and signal shares of both layers.
+pairs take 25% of the M6 tracks in the outer thirds and 50% over the middle
+third, where M7 carries no signal. An M5 pair with its spacing takes
+0.456 um, or 17% of the M5 tracks at a pitch of 2.7 um. The measured track
+table of the run records gives grid, reservation and signal shares of M6 and
+M7 (run 12).
 
-The middle third is fed sideways over M6 from both sides. Each rail's M6
-straps cover 10% of the height, which makes about 3.8 ohm per square in
-effect. At about 2 uA/um\ :sup:`2` there the drop at the center over a span of
-97 um is about 9 mV. The outer thirds drop a few millivolts, so the budget of
-21 mV (3% of 0.7 V) holds. The next legal M6 width, 0.416 um, would drop about
-12 mV and leave too little for the outer thirds and the via stacks, so
-congestion is answered first by the M5 strap pitch, the placement density and
-the signal share of M6. The macros' fixed power of 63 mW is added to the
-workload's cell power at the typical corner.
+Static drop is budgeted at 3% of 0.7 V (21 mV) per rail for the block and the
+chip level together, since their drops add. The block takes 1.5% (10.5 mV)
+from its M7 straps to its cells, and the chip's grid above the straps keeps
+the other 1.5%. The sign-off measures 1.21% (8.45 mV) per rail with ideal
+supplies at the M7 straps (run 12). Those figures rest on the macros' power,
+which the sign-off takes as each macro's Liberty power plus its fixed figure
+(63 mW in all), 129 mW for the 22 macros on the workload, so they are
+estimates, and the 0.3% left of the block's share covers an error in them.
+
+The middle third has no M7 and is fed sideways over M6 from the innermost M7
+pairs, 90.1 um apart. It draws 24.1 mW at the workload, 34 mA per rail, and
+83% of that in the two templates, the BA map and the rewrite table. With
+one pair every 5.4 um, each rail's M6 covers 10% of the height, which makes
+3.8 ohm per square in effect. Spread evenly (2.1 uA/um\ :sup:`2`), that
+current would drop 8 mV at the middle of the span, but the macros
+concentrate it, and the drop reached 14.2 mV on M6 over the rewrite table
+and 15.9 mV at its pins (run 12). M6 allows no strap wider than 0.544 um, so
+the second pairs double the copper instead, for 1.9 ohm per square and half
+the drop. The rails are the other term. A row that ends at a macro's halo
+can run most of an M5 pitch past its last strap, and where the clock tree
+places its buffers at such an end, the 18 nm rails alone dropped 6.6 mV over
+4.4 um (run 12). M5 pairs every 2.7 um keep every rail end within 2.7 um of a
+strap. What remains is 7.1 mV on M6 over the rewrite table and 1.3 mV in its
+own M5 straps and M4 pins (VDD, run 12).
 
 Clock tree
 ----------
