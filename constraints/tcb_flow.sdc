@@ -14,6 +14,6 @@ set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[6] scan_out[7]}]
 set_output_delay {*}$apb_edge -max 0 [get_ports {scan_out[6] scan_out[7]}]
 
 # hold margin
-# repair pads every path that meets hold by less than its target, so the layout's 5 ps margin
-# over sign-off's extraction is given as hold uncertainty and repair aims just below zero.
-set_clock_uncertainty -hold 13 [all_clocks]
+# repair pads every path that meets hold by less than its target, so the layout's 10 ps margin
+# over sign-off's reading is given as hold uncertainty and repair aims just below zero.
+set_clock_uncertainty -hold 18 [all_clocks]

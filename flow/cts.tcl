@@ -159,9 +159,11 @@ proc sram_lead {corner} {
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
-# The SRAM tree crosses the die and comes out barely ahead of the register tree. Buffers before
-# the register root hold the registers back until the last SRAM leads by 60 ps at SS, with the
-# registers kept within 290 ps of the port.
+# The SRAM tree crosses the die and comes out barely ahead of the register tree, and its lead
+# shrinks towards FF, where its wire delay stays and the cells' delays shrink. Buffers before the
+# register root hold the registers back until the last SRAM leads by 60 ps at SS and 25 ps at FF
+# on placement estimates, which the extracted tree exceeds, with the registers kept within 295 ps
+# of the port at SS.
 set port_loads [lmap pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {get_full_name $pin}]
 set register_root [lsearch -all -inline -not $port_loads sram_clock_root/A]
 if {[llength $register_root] != 1} {
@@ -171,7 +173,8 @@ set delay_index 0
 set step 25.0
 while {1} {
     lassign [sram_lead SS] registers first last lead
-    if {$lead >= 60.0 || $registers + $step > 290.0} {
+    set fast_lead [lindex [sram_lead FF] 3]
+    if {($lead >= 60.0 && $fast_lead >= 25.0) || $registers + $step > 295.0} {
         break
     }
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $register_root] \
@@ -194,11 +197,11 @@ estimate_parasitics -placement
 report_corners cts_tree
 
 # Repair at both corners. Placement estimates read some port and scan paths 10 to 20 ps short
-# at FF, so hold is repaired here only to sign-off's own uncertainty, 5 ps under the layout's,
+# at FF, so hold is repaired here only to sign-off's own uncertainty, 10 ps under the layout's,
 # and the ECO stage adds the rest on extracted wires.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin -5
+repair_timing -hold -hold_margin -10
 detailed_placement
 check_placement
 global_connect
