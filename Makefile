@@ -4,7 +4,7 @@
 # make synth        synthesized netlist
 # make place        floorplan, grid and global placement
 # make ci           the checks that CI runs
-# make signoff      every level from a clean checkout to GDS, then the sign-off
+# make signoff      every level from a clean checkout to GDS, then the sign-off (RELEASE=1, RECORD=1)
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help

@@ -49,8 +49,8 @@ folder.
      - the seven-layer technology that the block was built on
 
 The views of release 1.0 are those that ``make handoff`` built in the release
-run, from the commit that the release run names. Run 15
-(``runs/15_timing_views.rst``) built every view above at commit eab914d, from
+run, from the commit that the release run names. Run 14
+(``runs/14_timing_views.rst``) built every view above at commit eab914d, from
 the RTL, constraints and layout scripts of the sign-off in run 08
 (``runs/08_signoff_pass.rst``), and compared the timing views with flat
 timing.
@@ -72,7 +72,7 @@ checks of the input ports hold the block's derated paths, but the
 clock-to-output arcs carry no derate, so the chip level must apply its own 5%
 (0.95 early, 1.05 late) to them. With that derate, the views gave the slack
 of flat timing on the routed netlist within 1% of the clock period at SS, TT
-and FF in run 15. The largest gaps were on ``verdict_ready``, where the view
+and FF in run 14. The largest gaps were on ``verdict_ready``, where the view
 is pessimistic by 5.0 to 8.2 ps in setup at every corner and by 5.6 ps in
 hold at SS. The timer that writes the views gives one gate on that path 8 ps
 more delay than the open timer does. Every other compared path was within
@@ -117,7 +117,7 @@ The technology script builds the seven-layer LEF at build time from the
 installed kit's, without M8, M9, V7, V8 and V9 and nothing else. The chip
 level uses the same script, so the stock decks apply to both. The track
 table in the repository was measured on the layout of run 08, and
-``make track-table`` gave the same table on that of run 15.
+``make track-table`` gave the same table on that of run 14.
 
 Pin order
 ---------
@@ -158,7 +158,7 @@ Reserved band
 -------------
 
 The chip level owns the M7 tracks over the middle third of the block's width
-(x from W/3 to 2W/3, 88.092 to 176.184 um in run 15) for the slice-to-slice
+(x from W/3 to 2W/3, 88.092 to 176.184 um in run 14) for the slice-to-slice
 statistics bus. The block has no pin, wire or strap on M7 there. The layout
 database keeps a routing blockage over the band, which the abstract and the
 GDS do not carry, so the band is free for the chip level.
@@ -167,7 +167,7 @@ Power
 -----
 
 The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide, a
-pair every 10.8 um in the outer thirds (the abstract of run 15). The
+pair every 10.8 um in the outer thirds (the abstract of run 14). The
 innermost pair of each side stands against the reserved band. The chip level joins them from above or
 from the side on M7 outside the band.
 
@@ -225,7 +225,7 @@ Port timing
 Port delays count from the mean clock arrival at the block's registers. The
 constraints name the register nearest that mean (``-reference_pin``), and the
 chip level must time the views' ports against a clock that arrives at that
-register's time after the clock pin. Run 15 measured it:
+register's time after the clock pin. Run 14 measured it:
 
 .. list-table::
    :header-rows: 1
@@ -294,5 +294,5 @@ following figures rest on them and are estimates:
 - every internal path that starts or ends at an SRAM, which the sign-off
   times in the block (run 08)
 
-No port path that run 15 compared passes through an SRAM, so the port arcs
+No port path that run 14 compared passes through an SRAM, so the port arcs
 of the timing views do not rest on the SRAMs' views.

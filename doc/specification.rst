@@ -570,12 +570,13 @@ The ``clk`` root is at the center of the middle third, fed from the south
 edge. A balanced trunk reaches the four quadrants, and clock gates sit beside
 the register groups they gate. A clock gate whose registers stretch over more
 than 50 um is copied, one copy for each stretch, because the far leaves of a
-long gated subtree come last at every corner. The input registers behind the
-west pins and the read-data registers beside each SRAM column run the height
-of the die, and each of their gates becomes four. Tree buffers are of drive 4
+long gated subtree come last at every corner. The read-data registers beside
+each SRAM column run the height of the die, and each of their gates becomes
+four in the released layout (run 15). Tree buffers are of drive 4
 or more. The SRAM clock pins hang on a tree of their own from the port, and
 buffers ahead of the register tree hold the registers back until the last
-SRAM leads by about 60 ps at SS. ``pclk`` has a small tree near the south
+SRAM leads by about 60 ps at SS and 25 ps at FF on placement estimates.
+``pclk`` has a small tree near the south
 edge.
 
 .. list-table::

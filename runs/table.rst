@@ -143,7 +143,7 @@ area without fill.
      - 17,410
      - 2,657
      - ``13_scan_balance.rst``
-   * - 15
+   * - 14
      - eab914d
      - hand-off views against flat timing at SS, TT and FF
      -
@@ -153,4 +153,4 @@ area without fill.
      -
      - 18,320
      - 2,749
-     - ``15_timing_views.rst``
+     - ``14_timing_views.rst``

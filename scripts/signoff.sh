@@ -27,12 +27,16 @@ check() {
 
 # the sign-off passes only with its own verdict line
 # RECORD=1 writes the run's figures to runs/signoff.csv, to be committed after a change that moves them
+# RELEASE=1 applies the release bars, under which no item may stay open
 signoff_pass() {
-    local record=()
+    local options=()
     if [ "${RECORD:-0}" = 1 ]; then
-        record=(--record)
+        options+=(--record)
     fi
-    signoff run signoff/tcb.toml -j "$threads" "${record[@]}" 2>&1 | tee "$logs/signoff.txt"
+    if [ "${RELEASE:-0}" = 1 ]; then
+        options+=(--release)
+    fi
+    signoff run signoff/tcb.toml -j "$threads" "${options[@]}" 2>&1 | tee "$logs/signoff.txt"
     grep -q '^SIGNOFF PASS' "$logs/signoff.txt"
 }
 

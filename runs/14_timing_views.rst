@@ -1,4 +1,4 @@
-Run 15: timing views against flat timing
+Run 14: timing views against flat timing
 ========================================
 
 ``make handoff timing-views`` ran at 4 threads on commit eab914d, first in a
