@@ -119,6 +119,29 @@ area without fill.
      -
      -
      - ``09_unit_wraps.rst``
+   * - 10
+     - d567037
+     - ECO on the routed database, then the sign-off's slack, electrical and
+       clocks checks, and the hold buffers by class
+     - +58.4 (sign-off)
+     - 0
+     - +3.2 (sign-off, FF)
+     - 0
+     - 0
+     - 16,525
+     - 2,601
+     - ``10_hold_buffers.rst``
+   * - 11
+     - d567037
+     - the same layout, read by the clock report at SS, TT and FF
+     - +58.4 (sign-off)
+     - 0
+     - +3.2 (sign-off, FF)
+     - 0
+     - 0
+     - 16,525
+     - 2,601
+     - ``11_clock_tree.rst``
    * - 12
      - f61ae83
      - ECO on the routed database, IR drop, slack, routing and decks of the
