@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan added
-findings S1 to S4. Each row gives the failing case, its severity, the fix
+findings S1 to S4, and a reading of the signed-off layout before hand-off
+added C1 to C6. Each row gives the failing case, its severity, the fix
 that the specification carries, and the test or run that covers it. A row
 stays open until that test or run exists and passes. The status column names
 the run that last showed it. The bench runs are named as in the design
@@ -137,3 +138,54 @@ reference model run as ``test=case`` with the named case file.
        it has seen it low since its reset.
      - bench run ``test=resets``
      - closed: bench in the sign-off of 26ff2dc
+   * - C1
+     - The frozen outline is not among the locked goals, so a larger die
+       would pass.
+     - low
+     - The locked limits hold the die at 50,021 um\ :sup:`2` or less.
+     - sign-off ``lock`` and ``goals``
+     - closed: release sign-off (run 15)
+   * - C2
+     - The pending list holds the cell ceiling of 96,000 as a misstated
+       size, though the design passes it.
+     - low
+     - The ceiling is a bound, not a size to reach. The row is removed, and
+       the specification keeps the corrected planned size.
+     - sign-off ``size``
+     - closed: release sign-off (run 15)
+   * - C3
+     - A sixth of the routed cells are hold buffers, a third of them on the
+       descriptor inputs, where sign-off reads 80 ps and more of hold slack.
+     - medium
+     - Port budgets are read on each stage's wires, repair pads no path that
+       meets its target, and hold is repaired with the layout's margin only
+       on extracted wires. The clock report bounds hold buffers on input
+       paths.
+     - clock report, run 10
+     - closed: run 10
+   * - C4
+     - Register skew and port-register offsets exceed the plan at TT and FF,
+       and the SRAM lead at FF is under the plan's 35 ps.
+     - medium
+     - Clock gates of long register columns are copied, trees use drive 4
+       and stronger buffers and are evened out across corners. The SRAM
+       lead budget is derived from hold at every corner.
+     - clock report, run 11
+     - closed: run 11
+   * - C5
+     - The block's static IR drop of 2.27% leaves the chip level 0.7% of the
+       3% budget.
+     - medium
+     - A second M6 pair between each two over the middle third, and M5
+       pairs every 2.7 um. The block takes 1.5% of the 3% budget and leaves
+       the chip level the other 1.5%.
+     - sign-off ``ir``, run 12
+     - closed: 1.21% in run 12
+   * - C6
+     - Chain 7 holds 572 flops against 430 on the others and sets the shift
+       time.
+     - low
+     - Six chains on ``clk`` and two on ``pclk``, the longest 502 flops.
+       Chains do not mix clocks, which would need lockup latches.
+     - scan-shift check, run 13
+     - closed: run 13

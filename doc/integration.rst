@@ -49,7 +49,8 @@ folder.
      - the seven-layer technology that the block was built on
 
 The views of release 1.0 are those that ``make handoff`` built in the release
-run, from the commit that the release run names. Run 14
+run, run 15 (``runs/15_release_signoff.rst``), from a clean checkout of the
+commit that it names. Run 14
 (``runs/14_timing_views.rst``) built every view above at commit eab914d, from
 the RTL, constraints and layout scripts of the sign-off in run 08
 (``runs/08_signoff_pass.rst``), and compared the timing views with flat
@@ -70,15 +71,17 @@ made from the functional constraints without their driving cells, because a
 driver on the clock port would be counted into every arc. The setup and hold
 checks of the input ports hold the block's derated paths, but the
 clock-to-output arcs carry no derate, so the chip level must apply its own 5%
-(0.95 early, 1.05 late) to them. With that derate, the views gave the slack
-of flat timing on the routed netlist within 1% of the clock period at SS, TT
-and FF in run 14. The largest gaps were on ``verdict_ready``, where the view
-is pessimistic by 5.0 to 8.2 ps in setup at every corner and by 5.6 ps in
-hold at SS. The timer that writes the views gives one gate on that path 8 ps
-more delay than the open timer does. Every other compared path was within
-1.7 ps. Without the derate, the register-to-port paths read up to 28 ps more
-slack than flat timing at SS. ``make timing-views`` makes this comparison
-again on the current layout.
+(0.95 early, 1.05 late) to them. With that derate, the views of the release
+run gave the slack of flat timing on the routed netlist within 0.56% of the
+clock period at SS, TT and FF (run 15). The largest gaps were on
+``verdict_ready``, where the view is pessimistic by 4.0 to 5.3 ps in setup,
+and on ``apb_psel``, pessimistic by 5.8 to 8.6 ps against the 10 ns period of
+``pclk``. Every other compared path was within 0.9 ps. Without the derate,
+the register-to-port paths read up to 31 ps more slack than flat timing at
+SS. Run 14 found the same on the layout of run 08 and traced the gap on
+``verdict_ready`` to one gate, to which the timer that writes the views gives
+8 ps more delay than the open timer does. ``make timing-views`` makes this
+comparison again on the current layout.
 
 The model leaves out the exceptions given with ``-to``, which in ``func``
 mode are the exceptions between ``clk`` and ``pclk`` inside the block and the
@@ -116,8 +119,7 @@ Other hand-off items
 The technology script builds the seven-layer LEF at build time from the
 installed kit's, without M8, M9, V7, V8 and V9 and nothing else. The chip
 level uses the same script, so the stock decks apply to both. The track
-table in the repository was measured on the layout of run 08, and
-``make track-table`` gave the same table on that of run 14.
+table in the repository was measured on the released layout in run 15.
 
 Pin order
 ---------
@@ -152,13 +154,13 @@ quarters of the height, with the handshake pins first:
 The west and east pins are on M4 and the south pins on M5. The exact
 coordinates are in the abstract and in the placed DEF. The floorplan check
 holds every pin to its edge, layer and order, and passed on the layout of
-run 08.
+run 15.
 
 Reserved band
 -------------
 
 The chip level owns the M7 tracks over the middle third of the block's width
-(x from W/3 to 2W/3, 88.092 to 176.184 um in run 14) for the slice-to-slice
+(x from W/3 to 2W/3, 88.092 to 176.184 um in run 15) for the slice-to-slice
 statistics bus. The block has no pin, wire or strap on M7 there. The layout
 database keeps a routing blockage over the band, which the abstract and the
 GDS do not carry, so the band is free for the chip level.
@@ -167,17 +169,17 @@ Power
 -----
 
 The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide, a
-pair every 10.8 um in the outer thirds (the abstract of run 14). The
+pair every 10.8 um in the outer thirds (the abstract of run 15). The
 innermost pair of each side stands against the reserved band. The chip level joins them from above or
 from the side on M7 outside the band.
 
 Drops of the levels add, so the static drop budget of 3% (21 mV at 0.7 V)
 per rail is shared. The block takes 1.5% (10.5 mV) from its M7 straps to its
 cells, and the chip's grid down to the straps keeps the other 1.5%
-(10.5 mV). The sign-off reads 1.21% (8.45 mV) per rail in the block with
-ideal supplies at the M7 straps (run 12), an estimate that rests on the
-SRAMs' stated power. The block draws 135 mW on the workload (run 12), 193 mA
-per rail.
+(10.5 mV). The sign-off reads 1.22% (8.53 mV) per rail in the block with
+ideal supplies at the M7 straps (run 15, and 1.21% on the grid's first layout
+in run 12), an estimate that rests on the SRAMs' stated power. The block
+draws 135 mW on the workload (run 15), 193 mA per rail.
 
 Clocks and resets
 -----------------
@@ -225,7 +227,7 @@ Port timing
 Port delays count from the mean clock arrival at the block's registers. The
 constraints name the register nearest that mean (``-reference_pin``), and the
 chip level must time the views' ports against a clock that arrives at that
-register's time after the clock pin. Run 14 measured it:
+register's time after the clock pin. Run 15 measured it:
 
 .. list-table::
    :header-rows: 1
@@ -234,14 +236,14 @@ register's time after the clock pin. Run 14 measured it:
      - ``clk``, early and late
      - ``pclk``, early and late
    * - SS
-     - 250.1 ps, 292.3 ps
-     - 133.9 ps, 155.4 ps
+     - 259.9 ps, 303.5 ps
+     - 137.3 ps, 161.5 ps
    * - TT
-     - 187.2 ps, 217.3 ps
-     - 103.4 ps, 119.3 ps
+     - 194.9 ps, 226.0 ps
+     - 104.4 ps, 121.8 ps
    * - FF
-     - 151.5 ps, 174.7 ps
-     - 86.8 ps, 99.6 ps
+     - 157.7 ps, 181.9 ps
+     - 86.6 ps, 100.5 ps
 
 The late figure serves setup and the early one hold. The parser abuts the
 west edge, and the traffic manager lies across the spine from the east edge,
@@ -253,7 +255,7 @@ Test
 In ``shift`` mode both clocks come from the tester at 10 ns, and ``scan_en``
 and ``test_mode`` are high. Each chain is clocked by one of them, and the
 chains of a clock are balanced. The longest chain takes 502 shift cycles
-(run 13), so one pattern loads in 5.02 us.
+(runs 13 and 15), so one pattern loads in 5.02 us.
 
 .. list-table::
    :header-rows: 1
@@ -289,10 +291,10 @@ following figures rest on them and are estimates:
 
 - the block's static IR drop and the share of the 3% budget that it leaves
   to the chip level (*Power*)
-- the block's power of 135.6 mW at TT on the workload, of which 129.0 mW is
-  the SRAMs' (run 06)
+- the block's power of 135.3 mW at TT on the workload, of which 129.0 mW is
+  the SRAMs' (run 15)
 - every internal path that starts or ends at an SRAM, which the sign-off
-  times in the block (run 08)
+  times in the block (run 15)
 
 No port path that run 14 compared passes through an SRAM, so the port arcs
 of the timing views do not rest on the SRAMs' views.

@@ -61,8 +61,8 @@ design at the largest setting, 8, synthesizes to 11,980 cells with 3,587
 flip-flops and about 2,000 um\ :sup:`2` of standard cells, a quarter of that
 plan, and 4 rules would take it further away. The setting is therefore 8,
 and the planned size is corrected to about 12,000 synthesized cells and
-18,300 placed cells after scan, the clock trees and repair (run records,
-runs 01 and 08). The design was neither padded nor cut to reach the old figure. Most
+16,500 placed cells after scan, the clock trees and repair (run records,
+runs 01 and 15). The design was neither padded nor cut to reach the old figure. Most
 of the difference against the plan's estimate comes from the classifier,
 which compares the template's read data directly instead of registering the
 512-bit word twice, and from the pipeline, which carries only the descriptor
