@@ -177,3 +177,14 @@ area without fill.
      - 18,320
      - 2,749
      - ``14_timing_views.rst``
+   * - 15
+     - 598a7d5
+     - release sign-off from a clean checkout: ``make signoff RELEASE=1``
+     - +58.4 (sign-off)
+     - 0
+     - +3.2 (sign-off, FF)
+     - 0
+     - 0
+     - 16,525
+     - 2,601
+     - ``15_release_signoff.rst``
