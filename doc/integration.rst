@@ -49,8 +49,8 @@ folder.
      - the seven-layer technology that the block was built on
 
 The views of release 1.0 are those that ``make handoff`` built in the release
-run, run 15 (``runs/15_release_signoff.rst``), from a clean checkout of the
-commit that it names. Run 14
+run, run 15 (``runs/15_release_signoff.rst``), from a clean checkout of
+commit 598a7d5. Run 14
 (``runs/14_timing_views.rst``) built every view above at commit eab914d, from
 the RTL, constraints and layout scripts of the sign-off in run 08
 (``runs/08_signoff_pass.rst``), and compared the timing views with flat
