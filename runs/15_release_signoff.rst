@@ -88,6 +88,12 @@ and the clock report held every corner to the specification's budgets. The
 SLVT share rose to 10.4%, of which 333 of the 1,722 SLVT cells are clock
 buffers and gates and the rest come from setup repair. The DRC markers grew with the vias of the denser M5 and M6 grid (run 12).
 
+A second ``make signoff RELEASE=1 THREADS=8`` ran from a clean checkout of
+commit 6cc6ecf, which adds this record's first version, the README, the
+picture and notes to 598a7d5, from 21:34:48 to 21:55:14 UTC (20 minutes
+25 seconds). It built the same DEF, byte for byte, gave the same figures and
+the same verdict line, and passed 9 of 9 project checks.
+
 ``doc/layout.png`` is the picture of this layout from ``make backend-picture``,
 reduced to 560 pixels wide.
 
