@@ -88,3 +88,13 @@ timing-views-faults: $(VIEW_TIMING_INPUTS)
 	@echo "timing-views-faults: the slow view read at FF fails the comparison"
 
 .PHONY: timing-views timing-views-faults
+
+# the ECO revision's model: the patched cases regenerated and compared, self-test, and the self-test seen to fail
+eco-model-check: eco-source
+	python3 build/eco/drop_red/src/model/cases.py --out build/eco/drop_red/model-cases
+	for f in build/eco/drop_red/model-cases/*.hex; do tail -n +2 $$f | cmp -s - <(tail -n +2 build/eco/drop_red/src/tests/cases/$$(basename $$f)) \
+		|| { echo "$$(basename $$f) differs from the patched model"; exit 1; }; done
+	python3 build/eco/drop_red/src/model/test_model.py
+	! python3 build/eco/drop_red/src/model/test_model.py --wrong > /dev/null 2>&1
+
+.PHONY: eco-model-check

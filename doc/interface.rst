@@ -179,8 +179,9 @@ Verdict
    * - 5
      - EF
    * - 6, 7
-     - reserved; metered, counted and never dropped like the default PHB,
-       and reported in the verdict as stored
+     - reserved; metered, counted and dropped like the default PHB (so
+       never in revision 1, and only by the drop-red bit in revision 2), and
+       reported in the verdict as stored
 
 .. list-table::
    :header-rows: 1
@@ -359,8 +360,26 @@ metered tokens and sets LAST to its tick.
 The PHB decides the drop bit and the new DSCP:
 
 * EF that is not green is dropped.
-* AF1x to AF4x and the default PHB are never dropped.
+* AF1x to AF4x, the default PHB and the reserved codes are never dropped
+  for their PHB.
 * Every PHB is metered and counted alike, and the verdict carries the color.
+
+Revision 2 (``ID`` bits 7:0 read 2) adds the profile's drop-red bit (bit 9).
+When the profile read for a descriptor has bit 9 set and the meter colors the
+descriptor red, the drop bit is 1, whatever its PHB. Otherwise the drop bit is
+as above. So the drop bit of revision 2 is::
+
+    drop = (PHB is EF and color is not green) or (bit 9 and color is red)
+
+Bit 9 changes nothing else: the new DSCP, PHB, color, tokens and counters are
+those of revision 1. A dropped descriptor is counted as non-green like any
+other descriptor that is not green, and a red one takes no tokens. Bit 9 is
+taken from the same profile read as the template number and the color-blind
+bit, so the Ordering section applies to it unchanged: a profile write in slot
+*s* is seen by the descriptors of slots after *s*. In revision 1 (``ID`` bits
+7:0 read 1) bit 9 is stored and read back and has no effect, and revision 2
+with bit 9 clear in every profile behaves exactly as revision 1. Meter colors
+are green, yellow and red only, so "red" is color code 2.
 
 New DSCP and rewrite
 --------------------
@@ -400,6 +419,9 @@ Profile (512 words of 32 bits, index: subscriber):
      - default class
    * - 8
      - color-blind metering
+   * - 9
+     - drop red (revision 2): a descriptor that the meter colors red is
+       dropped, whatever its PHB. Stored only in revision 1.
 
 Template (64 words of 512 bits in two tables of 256 bits, index: template
 number). The low table holds rules 0 to 3 and the high table rules 4 to 7.
@@ -515,8 +537,9 @@ read as zero and ignore writes.
    * - 0x000
      - ``ID``
      - read
-     - ``0x5443`` in bits 31:16, ``RULES_PER_TEMPLATE`` in bits 15:8, 1 in
-       bits 7:0
+     - ``0x5443`` in bits 31:16, ``RULES_PER_TEMPLATE`` in bits 15:8, the
+       revision in bits 7:0: 1 in release 1.0, 2 in the drop-red revision
+       of release 1.1
    * - 0x004
      - ``STATUS``
      - read
