@@ -69,8 +69,10 @@ handoff-faults: $(HANDOFF_DIR)/tcb.lef flow/check_abstract.py
 	@echo "handoff-faults: an M7 shape in the band fails the abstract check"
 
 # the committed track table of the final routed layout
+TRACK_TABLE ?= runs/track_table.rst
+
 track-table: $(LAYOUT_LAST).def flow/track_table.py flow/def_reader.py $(HANDOFF_TECH_LEF)
-	python3 flow/track_table.py --rst --lef $(HANDOFF_TECH_LEF) $< > runs/track_table.rst.new \
-		|| { cat runs/track_table.rst.new; rm -f runs/track_table.rst.new; exit 1; }
-	@mv runs/track_table.rst.new runs/track_table.rst
-	@tail -n 2 runs/track_table.rst
+	python3 flow/track_table.py --rst --lef $(HANDOFF_TECH_LEF) $< > $(TRACK_TABLE).new \
+		|| { cat $(TRACK_TABLE).new; rm -f $(TRACK_TABLE).new; exit 1; }
+	@mv $(TRACK_TABLE).new $(TRACK_TABLE)
+	@tail -n 2 $(TRACK_TABLE)
