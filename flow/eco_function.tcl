@@ -186,7 +186,8 @@ set new_flops {}
 foreach register $eco_registers {
     lassign $register name master clock pins
     regsub {^DFFHQNx([123])_} $master {SDFHx\1_} scan_master
-    set inst [odb::dbInst_create $block [$db findMaster $scan_master] $name]
+    # bus brackets in a name are escaped, as in the names read from the netlist
+    set inst [odb::dbInst_create $block [$db findMaster $scan_master] [string map {[ \\[ ] \\]} $name]]
     foreach {pin kind net} $pins {
         [$inst findITerm $pin] connect [net_of $kind $net]
     }
