@@ -14,3 +14,18 @@ tcb,setup_slack_ns,0.058387
 tcb,synth_cells,11980
 tcb,timed_endpoints,19484
 tcb,wire_length_um,467799
+tcb_drop_red,bench_latency_cycles,13
+tcb_drop_red,bench_mdesc_per_s,530.16
+tcb_drop_red,cell_area_um2,2604.73
+tcb_drop_red,core_area_um2,49044.5
+tcb_drop_red,die_area_um2,50019.5
+tcb_drop_red,excepted_endpoints,3093
+tcb_drop_red,exceptions,16
+tcb_drop_red,hold_slack_ns,0.003374
+tcb_drop_red,max_delays_ns,0.943
+tcb_drop_red,period_ns,0.943
+tcb_drop_red,power_mw,135.289
+tcb_drop_red,setup_slack_ns,0.05852
+tcb_drop_red,synth_cells,12054
+tcb_drop_red,timed_endpoints,19508
+tcb_drop_red,wire_length_um,469721

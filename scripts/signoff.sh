@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full sign-off: the layout to GDS, the sign-off command, then the project's own checks.
+# Full sign-off of both revisions: the layouts to GDS, the sign-off command, then the project's own checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -29,6 +29,7 @@ check() {
 # RECORD=1 writes the run's figures to runs/signoff.csv, to be committed after a change that moves them
 # RELEASE=1 applies the release bars, under which no item may stay open
 signoff_pass() {
+    local config="$1"
     local options=()
     if [ "${RECORD:-0}" = 1 ]; then
         options+=(--record)
@@ -36,13 +37,16 @@ signoff_pass() {
     if [ "${RELEASE:-0}" = 1 ]; then
         options+=(--release)
     fi
-    signoff run signoff/tcb.toml -j "$threads" "${options[@]}" 2>&1 | tee "$logs/signoff.txt"
-    grep -q '^SIGNOFF PASS' "$logs/signoff.txt"
+    signoff run "signoff/$config.toml" -j "$threads" "${options[@]}" 2>&1 | tee "$logs/$config.txt"
+    grep -q '^SIGNOFF PASS' "$logs/$config.txt"
 }
 
+# release 1.0, then the drop-red ECO on its routed database
 make eco gds handoff THREADS="$threads" || exit 1
+make eco-synth THREADS="$threads" || exit 1
+make eco-handoff THREADS="$threads" || exit 1
 
-check signoff signoff_pass
+check signoff signoff_pass tcb
 check scan-shift make scan-shift NETLIST="$final.v"
 check reset-xcheck make reset-xcheck
 check reset-xcheck-netlist make reset-xcheck-netlist NETLIST="$final.v"
@@ -51,6 +55,17 @@ check vt-share make vt-share
 check track-table make track-table
 check timing-views make timing-views
 check floorplan make check-floorplan
+
+check signoff-drop-red signoff_pass tcb_drop_red
+check eco-model make eco-model-check
+check eco-scan-shift make eco-scan-shift
+check eco-reset-xcheck make eco-reset-xcheck
+check eco-reset-xcheck-netlist make eco-reset-xcheck-netlist
+check eco-clock-report make eco-clock-report
+check eco-vt-share make eco-vt-share
+check eco-track-table make eco-track-table
+check eco-timing-views make eco-views
+check eco-floorplan make eco-check-floorplan
 
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"

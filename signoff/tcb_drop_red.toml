@@ -1,0 +1,147 @@
+# The drop-red ECO revision (release 1.1): release 1.0's routed layout with the functional
+# change of eco/drop_red made by a scripted stage, judged against the patched RTL.
+include = "signoff/tcb.limits.toml"
+design = "build/eco/drop_red/src/design.json"
+patience = 3
+
+[vars]
+layout = "build/eco/drop_red/layout/8_drop_red"
+start = "build/layout/7_eco"
+
+[files]
+synth = "build/eco/drop_red/synth/tcb.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+[platform]
+lef = ["build/platform/asap7_7m/tech.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tcb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tcb_shift.sdc"]
+
+# clocks and resets come from the tester or the chip's clock and reset units
+[[timing.port]]
+name = ["clk", "pclk", "rst_n", "presetn"]
+driver = "BUFx2_ASAP7_75t_L"
+
+# functional ports in shift mode carry the functional drivers and loads
+[[timing.port]]
+name = ["desc_*"]
+modes = ["shift"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["verdict_*", "apb_*"]
+modes = ["shift"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+# scan ports in functional mode
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+load_ff = 10.0
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage_1", "u_core_reset_sync.stage_2"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released by the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage_1", "u_apb_reset_sync.stage_2"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released by the APB reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage_2"]
+modes = ["func"]
+reason = "the synchronized core reset, shown as core_reset in STATUS through a pclk synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_apb.busy", "u_host.u_command_port.ack", "u_host.u_command_port.busy"]
+reason = "request, acknowledge and busy levels of the four-phase command handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_apb.staged_table", "u_host.u_apb.staged_op", "u_host.u_apb.staged_index", "u_host.u_apb.staged_replace_tokens", "u_host.u_apb.g_data[*].value"]
+reason = "the staged command stays unchanged while the request is high, and the core copies it under an enable from the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_command_port.read_word"]
+reason = "the holding register stays unchanged while the acknowledge is high, and the APB side copies it under an enable from the acknowledge synchronizer"
+
+# Release 1.0's routed layout is the start. The ECO removes the gates of the old drop bit and of
+# the ID register's two read bits that the new logic no longer uses, and adds six flops on the
+# clock tree's existing leaves. Fill cells that make room for new cells are not start cells.
+[frozen]
+start = "$start.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "_15695_", "_17535_", "_17536_", "_17538_", "_17539_", "_17540_", "_17541_", "_17542_", "_17543_",
+    "_17544_", "_17547_", "_17553_", "_17554_", "_17555_", "_17556_", "_17566_", "_17571_", "_17572_",
+    "_17594_", "_17595_", "_17598_", "_17604_", "_17606_", "_17607_", "_17608_",
+    "u_classifier.drop_red_2$_DFF_P_", "u_classifier.drop_red_3$_DFF_P_", "u_classifier.out_drop_red$_DFF_P_",
+    "u_transit.drop_red_stage[3]$_DFF_P_", "u_transit.drop_red_stage[4]$_DFF_P_", "u_transit.drop_red_stage[5]$_DFF_P_",
+]
+reason = "gates swept from the old drop bit and ID read bits, and the six drop-red flops that join the clock tree"
+
+# the change's own size, derived in the run record of the ECO from the synthesized cone
+[[goal]]
+figure = "cells_added"
+max = 49
+
+[[goal]]
+figure = "cells_removed"
+max = 25
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 650
