@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan added
-findings S1 to S4, and a reading of the signed-off layout before hand-off
-added C1 to C6. Each row gives the failing case, its severity, the fix
+findings S1 to S4, a reading of the signed-off layout before hand-off
+added C1 to C6, and the drop-red change of revision 2 added D1. Each row gives the failing case, its severity, the fix
 that the specification carries, and the test or run that covers it. A row
 stays open until that test or run exists and passes. The status column names
 the run that last showed it. The bench runs are named as in the design
@@ -189,3 +189,28 @@ reference model run as ``test=case`` with the named case file.
        Chains do not mix clocks, which would need lockup latches.
      - scan-shift check, run 13
      - closed: run 13
+   * - D1
+     - The drop-red bit of revision 2 meets other requests in these cases.
+       A profile write in mid-traffic flips bit 9, and must act from the
+       slot after the write's and on no earlier descriptor. A red pre-color
+       in color-aware mode, or pre-color 3, is red without a token test. EF
+       with bit 9 set is dropped when not green, as before, and also when
+       red. The reserved PHB codes 6 and 7 are dropped only by bit 9. A
+       dropped descriptor is still counted as non-green and a red one takes
+       no tokens.
+     - medium
+     - Bit 9 is taken from the same profile read as the template number and
+       the color-blind bit, and follows the color-blind bit to the class
+       register, so the Ordering section applies unchanged. Only the drop
+       bit changes; color, tokens and counters are those of revision 1.
+     - ``test=drop_red`` (case ``drop_red.hex``): every PHB code with bit 9
+       set and clear, in both modes, with red and code 3 pre-colors and
+       green and yellow demoted by tokens; EF and codes 6 and 7 in full;
+       token and counter reads after red groups, and a read-and-clear
+       between dropped descriptors; six profile writes of bits 9:8 under
+       full traffic, each verdict from the old or the new profile and none
+       old after the first new one. ``test=sweep`` counts bytes with bit 9
+       at random. The bench cannot see the slot in which a write lands, so
+       the switch from the old to the new profile is checked for each write,
+       not its exact slot.
+     - closed: ECO sign-off (run 16)

@@ -668,3 +668,34 @@ separately, so every latch would stand on a hold path between trees that no
 other mode times. The sign-off's crossing check does not search ``shift``
 mode, so those new constraints alone would guard the paths. A further 11% of
 shift time does not justify that, so the chains keep to one clock each.
+
+Revision 2: drop red
+--------------------
+
+Revision 2 adds the profile's drop-red bit (*Interface*, Meter and Table
+words) and reads 2 in ``ID`` bits 7:0. It is made as an ECO on release 1.0's
+routed layout, so every other figure of this specification holds for both
+revisions unless this section says otherwise.
+
+The bit is registered beside the color-blind bit in the classifier: in the
+profile register in cycle 2, in the stage-3 register and in the class
+register, from which it comes out with the class in cycle 6. It then travels
+east with the handle in the transit stages that load at the ends of cycles
+6, 8 and 10, and in cycle 12 the verdict sets the drop bit when it is set and
+the color is red. The latency stays at 13 cycles. The new logic at the drop
+bit is one AND-OR term, on a path that met the clock with over 200 ps to
+spare at SS in release 1.0.
+
+The six new flops are scan flops on ``clk`` and take the clocks of the flops
+beside them: the free-running tree for the profile and class registers, and
+the gates of classifier stage 3 and of transit stages 3 to 5 for the others.
+Each goes into the shortest ``clk`` chain, next to a flop on its own clock
+leaf where one is near, so the ``clk`` chains hold 502 or 503 flops and the
+``pclk`` chains keep 286.
+
+The ECO keeps the start's ports, pins, outline, placement and clock tree.
+Only new cells are placed, on sites that fill held, and only nets whose pins
+change are routed again, together with the wires that the router moves to
+make room for them. Gates of release 1.0 that only computed the old drop bit
+and the old ``ID`` read bits are removed. Hold is mended only at the flop
+pins on changed nets.
