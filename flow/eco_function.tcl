@@ -463,10 +463,10 @@ extract_for_timing ${stage}_round1
 report_corners round1
 
 # Hold at the changed nets' flop pins is mended with buffers at the pin, one at a time, on
-# extracted wires. Paths that the change does not touch are left as they are.
+# extracted wires, in the library unit (ps). Paths that the change does not touch are left as they are.
 proc hold_slack {iterm} {
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    return [expr {1e12 * [get_property $pin slack_min]}]
+    return [get_property $pin slack_min]
 }
 
 set short {}
@@ -509,6 +509,31 @@ if {[llength $short]} {
     extract_for_timing $stage
 }
 puts "eco: [llength $buffers] hold buffers"
+
+# slack at the flop pins of the changed nets, for the run record
+set worst_setup {}
+set worst_hold {}
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
+        if {[[$iterm getMTerm] getName] ni {D SI}} continue
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {$worst_setup eq {} || $setup < [lindex $worst_setup 0]} {
+            set worst_setup [list $setup [get_full_name $pin]]
+        }
+        if {$worst_hold eq {} || $hold < [lindex $worst_hold 0]} {
+            set worst_hold [list $hold [get_full_name $pin]]
+        }
+    }
+}
+puts [format "eco: changed flop pins, worst setup %.1f ps at %s, worst hold %.1f ps at %s" \
+    [lindex $worst_setup 0] [lindex $worst_setup 1] [lindex $worst_hold 0] [lindex $worst_hold 1]]
 
 write_db $::env(RESULTS_DIR)/$stage.odb
 write_def $::env(RESULTS_DIR)/$stage.def
