@@ -89,3 +89,11 @@ eco-check-floorplan: $(ECO_FINAL).def
 		--floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(ECO_FINAL).def > $(ECO_DIR)/checks/check_floorplan.txt \
 		|| { cat $(ECO_DIR)/checks/check_floorplan.txt; exit 1; }
 	@cat $(ECO_DIR)/checks/check_floorplan.txt
+
+# the revision's picture with its new cells marked, for the documents
+.PHONY: eco-picture
+
+eco-picture: eco-layout
+	$(ECO_MAKE) $(ECO_FINAL).png
+	python3 flow/picture_marks.py --png $(ECO_FINAL).png --def $(ECO_FINAL).def --out doc/layout_$(ECO_NAME).png \
+		--mark 'eco_$(ECO_NAME)__*' 'u_classifier.drop_red*' 'u_classifier.out_drop_red*' 'u_transit.drop_red*'
