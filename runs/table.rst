@@ -188,3 +188,14 @@ area without fill.
      - 16,525
      - 2,601
      - ``15_release_signoff.rst``
+   * - 16
+     - 3610833
+     - drop-red ECO on run 15's routed layout, its sign-off
+     - +58.5 (sign-off)
+     - 0
+     - +3.4 (sign-off, FF)
+     - 0
+     - 0
+     - 16,549
+     - 2,605
+     - ``16_drop_red_eco.rst``
