@@ -56,6 +56,16 @@ the RTL, constraints and layout scripts of the sign-off in run 08
 (``runs/08_signoff_pass.rst``), and compared the timing views with flat
 timing.
 
+Revision 2, the drop-red ECO of release 1.1, has the same views, built by
+``make eco-handoff`` into ``build/eco/drop_red/handoff`` from its final
+database ``build/eco/drop_red/layout/8_drop_red``. Its outline, pins, pin
+order, supply straps and placement of every release 1.0 cell are those of
+release 1.0, as the sign-off's ``frozen`` check holds them, so the abstract
+places and connects alike. Its netlist and timing views differ by the ECO's
+49 cells and 25 removed gates. The views of release 1.1 are those of the
+release run, run 17, from a clean checkout of commit 334213e, for both
+revisions. ``ID`` bits 7:0 tell software which revision a copy holds.
+
 The layout blocks M7 over the middle third so that the router keeps out of
 the reserved band. The abstract is written without that blockage, because the
 chip level must see the band as free. ``flow/check_abstract.py`` then reads
@@ -277,8 +287,13 @@ chains of a clock are balanced. The longest chain takes 502 shift cycles
      - 286
      - middle third, with the APB group
 
+In revision 2 chains 0 to 4 hold 503 flops and chain 5 502, so a pattern
+takes 503 shift cycles (5.03 us); the ``pclk`` chains are unchanged
+(run 16).
+
 The scan-shift check of ``make signoff`` writes each chain's order and
-polarity to ``build/checks/scan/chains.txt``. ASAP7's scan flops have only an
+polarity to ``build/checks/scan/chains.txt``, and for revision 2 to
+``build/eco/drop_red/checks/scan/chains.txt``. ASAP7's scan flops have only an
 inverted output, so a chain may come out inverted at its ``scan_out``.
 
 Estimates

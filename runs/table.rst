@@ -199,3 +199,14 @@ area without fill.
      - 16,549
      - 2,605
      - ``16_drop_red_eco.rst``
+   * - 17
+     - 334213e
+     - release 1.1 from a clean checkout: both revisions, ``make signoff RELEASE=1``
+     - +58.4, +58.5 (sign-off)
+     - 0
+     - +3.2, +3.4 (sign-off, FF)
+     - 0
+     - 0
+     - 16,525, 16,549
+     - 2,601, 2,605
+     - ``17_release_1_1.rst``
