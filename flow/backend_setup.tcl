@@ -51,6 +51,22 @@ proc extract_for_timing {stage} {
 
 # clock gates stay off the list, so that the tree and repair may size them
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*}
+
+# Hold repair pads with BUFx2, 11 ps at FF for 0.073 um2. With HOLD_DELAY_CELLS = 1 it may also take
+# the kit's delay cells, which the list above bars with the other small cells: HB3xp67 gives 22 ps
+# and HB4xp67 29 ps for 0.087 and 0.102 um2, so a padded path needs fewer cells and less area.
+# They are free during hold repair only, so that no setup repair builds a path of them.
+set hold_delay_cells [expr {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) eq "1"}]
+proc repair_hold {args} {
+    set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+    if {$::hold_delay_cells} {
+        unset_dont_use $delay_cells
+    }
+    repair_timing -hold {*}$args
+    if {$::hold_delay_cells} {
+        set_dont_use $delay_cells
+    }
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]

@@ -60,6 +60,31 @@ detailed_placement
 # gate whose registers span more than 50 um is copied, a copy for each stretch of its registers,
 # and every copy sits in the middle of its own registers.
 set longest_reach 50.0
+
+# sinks split into a number of stretches of equal count, in the order given
+proc equal_groups {sinks parts} {
+    set share [expr {double([llength $sinks]) / $parts}]
+    set groups {}
+    for {set part 0} {$part < $parts} {incr part} {
+        lappend groups [lrange $sinks [expr {round($part * $share)}] [expr {round(($part + 1) * $share) - 1}]]
+    }
+    return $groups
+}
+
+# Stretches along the longer side alone leave a group as wide as the gate's whole spread across it:
+# registers scattered over 170 x 90 um gave four groups of 43 x 90 um, whose leaves came up to 25 ps
+# late at FF. With GATE_GRID = 1 the registers are split along both sides, bands of equal count
+# from south to north and cells of equal count from west to east within each band.
+set gate_grid [expr {[info exists ::env(GATE_GRID)] && $::env(GATE_GRID) eq "1"}]
+proc grid_groups {sinks width height reach} {
+    set rows [expr {max(1, int(ceil($height / $reach)))}]
+    set columns [expr {max(1, int(ceil($width / $reach)))}]
+    set groups {}
+    foreach band [equal_groups [lsort -real -index 1 $sinks] $rows] {
+        lappend groups {*}[equal_groups [lsort -real -index 0 $band] $columns]
+    }
+    return [lsearch -all -inline -not -exact $groups {}]
+}
 set gate_copies 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -84,12 +109,15 @@ foreach inst [$block getInsts] {
     if {$span <= $longest_reach} {
         continue
     }
-    set axis [expr {$height >= $width ? 1 : 0}]
-    set sinks [lsort -real -index $axis $sinks]
-    set parts [expr {int(ceil($span / $longest_reach))}]
-    set share [expr {double([llength $sinks]) / $parts}]
+    if {$gate_grid} {
+        set groups [grid_groups $sinks $width $height $longest_reach]
+    } else {
+        set axis [expr {$height >= $width ? 1 : 0}]
+        set groups [equal_groups [lsort -real -index $axis $sinks] [expr {int(ceil($span / $longest_reach))}]]
+    }
+    set parts [llength $groups]
     for {set part 0} {$part < $parts} {incr part} {
-        set group [lrange $sinks [expr {round($part * $share)}] [expr {round(($part + 1) * $share) - 1}]]
+        set group [lindex $groups $part]
         if {$part == 0} {
             set gate $inst
         } else {
@@ -125,7 +153,13 @@ estimate_parasitics -placement
 # leaf wires make the gated leaves come last, so the trees are built of drive 4 and up. The builder
 # balances at the slow corner only, and the tree is evened out again across the corners.
 set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-clock_tree_synthesis {*}[tree_bounds 25 55] -sink_clustering_size 24 -buf_list $tree_buffers
+# With TREE_NO_TIMING = 1 the builder balances the tree alone and spends no skew on data paths.
+# Its timed trees came out 59 to 74 ps wide on revision 2's placement, against 45 to 53 ps untimed.
+if {[info exists ::env(TREE_NO_TIMING)] && $::env(TREE_NO_TIMING) eq "1"} {
+    clock_tree_synthesis {*}[tree_bounds 25 55] -sink_clustering_size 24 -buf_list $tree_buffers -no_timing
+} else {
+    clock_tree_synthesis {*}[tree_bounds 25 55] -sink_clustering_size 24 -buf_list $tree_buffers
+}
 balance_clock_tree 25 55
 
 # SRAM tree, from its own root at the port
@@ -191,6 +225,13 @@ foreach corner $corners {
     puts [format "cts: %s clk registers at %.1f ps, SRAMs at %.1f to %.1f ps, lead %.1f ps" $corner $registers $first $last $lead]
 }
 
+# The scan chains are reordered by clock leaf where the flow asks for it (SCAN_REORDER = 1),
+# before timing repair, so that hold is repaired on the new chains.
+if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER) eq "1"} {
+    source $flow_dir/scan_procs.tcl
+    source $flow_dir/scan_reorder.tcl
+}
+
 # port budgets against the built tree
 read_sdc $::env(SDC)
 estimate_parasitics -placement
@@ -201,7 +242,7 @@ report_corners cts_tree
 # and the ECO stage adds the rest on extracted wires.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin -10
+repair_hold -hold_margin -10
 detailed_placement
 check_placement
 global_connect

@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin -0.1
+repair_hold -hold_margin -0.1
 
 # only new and resized cells move
 set locked {}
