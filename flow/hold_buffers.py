@@ -123,6 +123,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path)
     parser.add_argument("--lef", action="append", default=[], type=Path)
+    parser.add_argument("--max-scan", type=int, help="most hold buffers on scan inputs that pass")
+    parser.add_argument("--max-total", type=int, help="most hold buffers in all that pass")
     args = parser.parse_args()
     if not args.def_file.exists():
         raise SystemExit(f"hold_buffers: no layout {args.def_file}")
@@ -142,7 +144,21 @@ def main():
         print(f"\n{'input ports':16} {'buffers':>8}")
         for group, count in sorted(groups.items(), key=lambda item: -item[1]):
             print(f"{group:16} {count:8d}")
-    return 0
+    bars = []
+    if args.max_scan is not None:
+        bars.append(("scan input", classes.get("scan input", 0), args.max_scan))
+    if args.max_total is not None:
+        bars.append(("in all", total, args.max_total))
+    if not bars:
+        return 0
+    print()
+    misses = 0
+    for what, count, bar in bars:
+        verdict = "PASS" if count <= bar else "FAIL"
+        misses += verdict == "FAIL"
+        print(f"hold buffers {what}: {verdict}, {count} against at most {bar}")
+    print(f"hold buffers: {'FAIL' if misses else 'PASS'}")
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":
