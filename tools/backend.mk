@@ -40,7 +40,7 @@ endef
 
 # each stage starts from the saved database of the one before and reruns when the content of
 # its inputs changes, as the stages of layout.mk do
-$(LAYOUT_DIR)/3_cts.inputs: $(LAYOUT_DIR)/2_place.odb $(BACKEND_COMMON) flow/cts.tcl layout-force
+$(LAYOUT_DIR)/3_cts.inputs: $(LAYOUT_DIR)/2_place.odb $(BACKEND_COMMON) flow/cts.tcl flow/scan_procs.tcl flow/scan_reorder.tcl layout-force
 	$(call layout_hash,$(filter-out layout-force,$^),$(LAYOUT_ENV))
 
 $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/3_cts.inputs
