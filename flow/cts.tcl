@@ -153,10 +153,12 @@ estimate_parasitics -placement
 # leaf wires make the gated leaves come last, so the trees are built of drive 4 and up. The builder
 # balances at the slow corner only, and the tree is evened out again across the corners.
 set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-# With TREE_NO_TIMING = 1 the builder balances the tree alone and spends no skew on data paths.
-# Its timed trees came out 59 to 74 ps wide on revision 2's placement, against 45 to 53 ps untimed.
+# With TREE_NO_TIMING = 1 the builder balances the tree alone, spends no skew on data paths, and
+# aims at 40 ps edges at the registers. On revision 2's placement its timed trees came out 59 to 74
+# ps wide, and an untimed tree with 55 ps edges read 42 ps of skew at SS once extracted, against
+# 36 ps with 40 ps edges.
 if {[info exists ::env(TREE_NO_TIMING)] && $::env(TREE_NO_TIMING) eq "1"} {
-    clock_tree_synthesis {*}[tree_bounds 25 55] -sink_clustering_size 24 -buf_list $tree_buffers -no_timing
+    clock_tree_synthesis {*}[tree_bounds 25 40] -sink_clustering_size 24 -buf_list $tree_buffers -no_timing
 } else {
     clock_tree_synthesis {*}[tree_bounds 25 55] -sink_clustering_size 24 -buf_list $tree_buffers
 }
@@ -203,12 +205,16 @@ set register_root [lsearch -all -inline -not $port_loads sram_clock_root/A]
 if {[llength $register_root] != 1} {
     error "cts: the clk port feeds [join $port_loads {, }], not the two tree roots"
 }
+# The untimed tree (TREE_NO_TIMING = 1) reads 22 ps later at SS on these estimates than once
+# extracted (291.9 against 269.9 ps on revision 2's layout), so its registers may stand up to the
+# specification's 300 ps plus that difference, less 5 ps, on the estimates.
+set insertion_bound [expr {[info exists ::env(TREE_NO_TIMING)] && $::env(TREE_NO_TIMING) eq "1" ? 317.0 : 295.0}]
 set delay_index 0
 set step 25.0
 while {1} {
     lassign [sram_lead SS] registers first last lead
     set fast_lead [lindex [sram_lead FF] 3]
-    if {($lead >= 60.0 && $fast_lead >= 25.0) || $registers + $step > 295.0} {
+    if {($lead >= 60.0 && $fast_lead >= 25.0) || $registers + $step > $insertion_bound} {
         break
     }
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $register_root] \
