@@ -94,7 +94,7 @@ rev2-same-abstract: $(REV2_DIR)/handoff/tcb.lef $(HANDOFF_DIR)/tcb.lef $(REV2_FI
 # one pin moved by one track in a copy of the abstract must fail the comparison
 rev2-same-abstract-faults: $(REV2_DIR)/handoff/tcb.lef $(HANDOFF_DIR)/tcb.lef flow/check_abstract.py
 	@mkdir -p $(REV2_DIR)/checks
-	@awk '/^  PIN desc_data\[0\]$$/ {pin = 1} pin && /RECT/ {$$3 = $$3 + 0.144; $$5 = $$5 + 0.144; pin = 0; $$0 = "        " $$0} {print}' \
+	@awk '/^  PIN desc_data\[0\]$$/ {pin = 1} pin && /^ *RECT / {$$3 = $$3 + 0.144; $$5 = $$5 + 0.144; pin = 0; $$0 = "        " $$0} {print}' \
 		$< > $(REV2_DIR)/checks/tcb_pin_fault.lef
 	@! cmp -s $< $(REV2_DIR)/checks/tcb_pin_fault.lef || { echo "rev2-same-abstract-faults: no pin moved"; exit 1; }
 	@if python3 flow/check_abstract.py --reference $(HANDOFF_DIR)/tcb.lef $(REV2_DIR)/checks/tcb_pin_fault.lef \
