@@ -103,3 +103,14 @@ rev2-same-abstract-faults: $(REV2_DIR)/handoff/tcb.lef $(HANDOFF_DIR)/tcb.lef fl
 	@grep "pin desc_data\[0\] stands at" $(REV2_DIR)/checks/same_abstract_fault.txt \
 		|| { cat $(REV2_DIR)/checks/same_abstract_fault.txt; echo "rev2-same-abstract-faults: failed for another reason"; exit 1; }
 	@echo "rev2-same-abstract-faults: a pin moved by one track fails the comparison"
+
+# CI's look at the reorder: revision 2 to the tree, and its chains traced from the tree's layout
+# against the lengths that the reorder reports
+.PHONY: rev2-reorder-check
+
+rev2-reorder-check: eco-synth
+	$(REV2_MAKE) cts
+	@grep "^reorder: all chains" $(REV2_LAYOUT)/3_cts.log || { echo "rev2-reorder-check: the tree stage did not reorder"; exit 1; }
+	python3 flow/scan_chains.py --def $(REV2_LAYOUT)/3_cts.def --log $(REV2_LAYOUT)/3_cts.log \
+		$(addprefix --lef ,$(CHECKS_LEFS)) --table $(REV2_DIR)/checks/cts_chains.txt
+	@grep "^chain" $(REV2_DIR)/checks/cts_chains.txt || { echo "rev2-reorder-check: no chains traced"; exit 1; }
