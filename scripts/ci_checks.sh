@@ -44,6 +44,7 @@ check scan-shift make scan-shift NETLIST=build/layout/2_place.v
 check own-checks-fail make scan-shift-faults reset-xcheck-faults
 check eco-model make eco-model-check
 check eco-function signoff_partial "$logs/eco-function.txt" signoff/tcb_drop_red.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff-eco-function" -j "$threads"
+check rev2-reorder make rev2-reorder-check THREADS="$threads"
 check unit-tests make unit-tests THREADS="$threads"
 check unit-tests-fail make unit-tests-faults THREADS="$threads"
 

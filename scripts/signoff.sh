@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Full sign-off of both revisions: the layouts to GDS, the sign-off command, then the project's own checks.
+# Full sign-off of the three layouts: revision 1 (release 1.0), its drop-red ECO (release 1.1) and
+# revision 2 laid out in full (release 1.2), each to GDS, then the sign-off command and the project's own checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -46,6 +47,9 @@ make eco gds handoff THREADS="$threads" || exit 1
 make eco-synth THREADS="$threads" || exit 1
 make eco-handoff THREADS="$threads" || exit 1
 
+# revision 2 laid out in full
+make rev2-handoff THREADS="$threads" || exit 1
+
 check signoff signoff_pass tcb
 check scan-shift make scan-shift NETLIST="$final.v"
 check reset-xcheck make reset-xcheck
@@ -66,6 +70,21 @@ check eco-vt-share make eco-vt-share
 check eco-track-table make eco-track-table
 check eco-timing-views make eco-views
 check eco-floorplan make eco-check-floorplan
+
+check signoff-rev2 signoff_pass tcb_rev2
+check rev2-model make eco-model-check
+check rev2-scan-shift make rev2-scan-shift THREADS="$threads"
+check rev2-reset-xcheck make rev2-reset-xcheck THREADS="$threads"
+check rev2-reset-xcheck-netlist make rev2-reset-xcheck-netlist THREADS="$threads"
+check rev2-clock-report make rev2-clock-report THREADS="$threads"
+check rev2-vt-share make rev2-vt-share THREADS="$threads"
+check rev2-track-table make rev2-track-table THREADS="$threads"
+check rev2-timing-views make rev2-views THREADS="$threads"
+check rev2-floorplan make rev2-check-floorplan THREADS="$threads"
+check rev2-hold-buffers make rev2-hold-buffers THREADS="$threads"
+check rev2-hold-buffers-fail make rev2-hold-buffers-faults THREADS="$threads"
+check rev2-same-abstract make rev2-same-abstract THREADS="$threads"
+check rev2-same-abstract-fail make rev2-same-abstract-faults THREADS="$threads"
 
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"
