@@ -29,3 +29,18 @@ tcb_drop_red,setup_slack_ns,0.05852
 tcb_drop_red,synth_cells,12054
 tcb_drop_red,timed_endpoints,19508
 tcb_drop_red,wire_length_um,469721
+tcb_rev2,bench_latency_cycles,13
+tcb_rev2,bench_mdesc_per_s,530.16
+tcb_rev2,cell_area_um2,2532.84
+tcb_rev2,core_area_um2,49044.5
+tcb_rev2,die_area_um2,50019.5
+tcb_rev2,excepted_endpoints,3105
+tcb_rev2,exceptions,16
+tcb_rev2,hold_slack_ns,0.005468
+tcb_rev2,max_delays_ns,0.943
+tcb_rev2,period_ns,0.943
+tcb_rev2,power_mw,135.714
+tcb_rev2,setup_slack_ns,0.037811
+tcb_rev2,synth_cells,12054
+tcb_rev2,timed_endpoints,19540
+tcb_rev2,wire_length_um,492028
