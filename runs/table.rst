@@ -210,3 +210,25 @@ area without fill.
      - 16,525, 16,549
      - 2,601, 2,605
      - ``17_release_1_1.rst``
+   * - 18
+     - 11adb40 to 5c11371
+     - revision 2 in full with the scan reorder, eight tries to a tree that passes the clock report
+     - +20.9 to +64.7 (sign-off)
+     - 0
+     - -4.1 to +7.3 (sign-off, FF)
+     - 0
+     - 0
+     - 15,645 to 16,016
+     - 2,533 to 2,564
+     - ``18_scan_reorder.rst``
+   * - 19
+     - 5c11371
+     - revision 2 laid out in full, its whole sign-off and project checks
+     - +37.8 (sign-off)
+     - 0
+     - +5.5 (sign-off, FF)
+     - 0
+     - 0
+     - 15,645
+     - 2,533
+     - ``19_rev2_layout.rst``
