@@ -214,3 +214,32 @@ reference model run as ``test=case`` with the named case file.
        the switch from the old to the new profile is checked for each write,
        not its exact slot.
      - closed: ECO sign-off (run 16)
+   * - E1
+     - The README of release 1.1 says that both configurations passed 29
+       checks each; the ECO configuration passes 30 under the release bars,
+       since its ``frozen`` check applies.
+     - low
+     - The README gives the count of each configuration and says why the
+       ECO layout's differs.
+     - the release run's verdict lines
+     - closed: README of release 1.2
+   * - E2
+     - The worst hold paths at FF are scan hops between leaves of different
+       clock gates, and 822 of revision 1's 1,032 hold buffers sit on scan
+       inputs: the chains are stitched before any clock tree.
+     - medium
+     - Revision 2 laid out in full reorders the chains by clock leaf after
+       the tree, from the latest leaf at FF to the earliest, and repairs hold
+       after the reorder with the flow's margin.
+     - ``make rev2-hold-buffers`` (bars of 100 and 330), sign-off ``goals``;
+       the five worst FF hold paths of the new layout, with each scan hop's
+       leaf arrivals
+     - closed: 47 and 200 hold buffers; three of the five worst are hops
+       that launch after they capture (run 19)
+   * - E3
+     - No check covers crosstalk, the SRAM figures are estimates, and four
+       mutants survive.
+     - low
+     - Kept in the README's open list.
+     - none
+     - open, listed

@@ -66,6 +66,26 @@ places and connects alike. Its netlist and timing views differ by the ECO's
 release run, run 17, from a clean checkout of commit 334213e, for both
 revisions. ``ID`` bits 7:0 tell software which revision a copy holds.
 
+Release 1.2 adds revision 2 laid out in full: the same function as release
+1.1, synthesized from the patched sources and taken through the whole flow
+with the scan chains reordered by clock leaf after the clock tree. ``make
+rev2-handoff`` builds its views into ``build/rev2/handoff`` from the final
+database ``build/rev2/layout/7_eco``. Its die, outline, macro placement, pin
+names, pin shapes and pin order are those of release 1.0: ``make
+rev2-same-abstract`` compares its abstract with release 1.0's and its layout's
+die and 22 macros with release 1.0's layout, and passes, so a chip that placed
+release 1.0 or 1.1 takes it unchanged. Its cells, netlist, parasitics, timing
+views and clock tree are its own, so the chip level reads all of its views
+again. The views of release 1.2 are those of its release run, run 20 of the
+run records, for all three layouts.
+
+Which layout to take: release 1.2's revision 2 layout (``build/rev2``) for a
+chip that wants the drop-red function, since it holds 200 hold buffers in
+place of 1,032 and more hold slack at FF than the ECO layout (run 19);
+release 1.1's ECO layout where a chip has already closed timing on release
+1.0's views and wants only a metal and cell change; release 1.0 where the
+drop-red bit is not wanted. ``ID`` reads 2 in both revision 2 layouts.
+
 The layout blocks M7 over the middle third so that the router keeps out of
 the reserved band. The abstract is written without that blockage, because the
 chip level must see the band as free. ``flow/check_abstract.py`` then reads
@@ -291,9 +311,16 @@ In revision 2 chains 0 to 4 hold 503 flops and chain 5 502, so a pattern
 takes 503 shift cycles (5.03 us); the ``pclk`` chains are unchanged
 (run 16).
 
+In release 1.2's revision 2 layout chain 0 holds 502 flops and chains 1 to 5
+hold 503, the ``pclk`` chains 286, on the same ports. The order within each
+chain is that of the reorder, from the latest clock leaf to the earliest, so
+a tester reads it from ``build/rev2/checks/scan/chains.txt``, which the
+scan-shift check writes from the final layout (runs 18 and 19).
+
 The scan-shift check of ``make signoff`` writes each chain's order and
-polarity to ``build/checks/scan/chains.txt``, and for revision 2 to
-``build/eco/drop_red/checks/scan/chains.txt``. ASAP7's scan flops have only an
+polarity to ``build/checks/scan/chains.txt``, for release 1.1's revision 2
+to ``build/eco/drop_red/checks/scan/chains.txt``, and for release 1.2's to
+``build/rev2/checks/scan/chains.txt``. ASAP7's scan flops have only an
 inverted output, so a chain may come out inverted at its ``scan_out``.
 
 Estimates
