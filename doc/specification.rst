@@ -699,3 +699,34 @@ change are routed again, together with the wires that the router moves to
 make room for them. Gates of release 1.0 that only computed the old drop bit
 and the old ``ID`` read bits are removed. Hold is mended only at the flop
 pins on changed nets.
+
+Revision 2 laid out in full
+---------------------------
+
+Release 1.2 also lays out revision 2 in full, from its patched sources, on
+release 1.0's floorplan: the same outline, macro places, pins, pin order and
+power grid. Its netlist and every cell after the floorplan are its own. Four
+settings of the flow apply to this layout only, and release 1.0 and 1.1 are
+rebuilt without them:
+
+* The scan chains are reordered after the clock tree. Each chain keeps its
+  clock, its ports and its length, so the split of the Scan section holds,
+  with 502 or 503 flops on ``clk`` and 286 on ``pclk``. The leaves of the
+  tree, the cells that drive the flops' clock pins, are dealt out west to
+  east to the chains of their clock. Within a chain the leaves follow one
+  another from the latest clock arrival at FF to the earliest, so that a hop
+  between leaves launches no earlier than it captures; leaves within 1 ps of
+  each other count as level, and among them the nearest goes next. Within a
+  leaf the flops follow their location. Shift runs at 100 MHz, so the longer
+  hops cost no setup, and no chain ends on a synchronizer's first stage.
+* Clock gates whose registers span more than 50 um are copied along both
+  sides of the spread, not along the longer side alone.
+* The register tree is balanced without timing, with 40 ps edges at the
+  register pins, and the register root's delay buffers may take the tree's
+  estimated insertion to 317 ps at SS, since these estimates read the
+  untimed tree 22 ps later than extraction. The budgets of the Clock tree
+  section hold unchanged and the clock report judges them.
+* Hold repair may use the kit's delay cells.
+
+The hold buffers of this layout are held to 100 on scan inputs and 330 in
+all, and its cell area to 2,565 um2. Run 19 gives its figures.
