@@ -111,6 +111,7 @@ rev2-same-abstract-faults: $(REV2_DIR)/handoff/tcb.lef $(HANDOFF_DIR)/tcb.lef fl
 rev2-reorder-check: eco-synth
 	$(REV2_MAKE) cts
 	@grep "^reorder: all chains" $(REV2_LAYOUT)/3_cts.log || { echo "rev2-reorder-check: the tree stage did not reorder"; exit 1; }
+	@mkdir -p $(REV2_DIR)/checks
 	python3 flow/scan_chains.py --def $(REV2_LAYOUT)/3_cts.def --log $(REV2_LAYOUT)/3_cts.log \
 		$(addprefix --lef ,$(CHECKS_LEFS)) --table $(REV2_DIR)/checks/cts_chains.txt
 	@grep "^chain" $(REV2_DIR)/checks/cts_chains.txt || { echo "rev2-reorder-check: no chains traced"; exit 1; }
