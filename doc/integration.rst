@@ -77,7 +77,9 @@ die and 22 macros with release 1.0's layout, and passes, so a chip that placed
 release 1.0 or 1.1 takes it unchanged. Its cells, netlist, parasitics, timing
 views and clock tree are its own, so the chip level reads all of its views
 again. The views of release 1.2 are those of its release run, run 20 of the
-run records, for all three layouts.
+run records, from a clean checkout of commit aecfd24, for all three layouts;
+its routed DEFs equal those of runs 17 and 19 byte for byte, and the run
+record gives their checksums.
 
 Which layout to take: release 1.2's revision 2 layout (``build/rev2``) for a
 chip that wants the drop-red function, since it holds 200 hold buffers in

@@ -232,3 +232,14 @@ area without fill.
      - 15,645
      - 2,533
      - ``19_rev2_layout.rst``
+   * - 20
+     - aecfd24
+     - release 1.2 from a clean checkout: all three layouts, ``make signoff RELEASE=1``
+     - +58.4, +58.5, +37.8 (sign-off)
+     - 0
+     - +3.2, +3.4, +5.5 (sign-off, FF)
+     - 0
+     - 0
+     - 16,525, 16,549, 15,645
+     - 2,601, 2,605, 2,533
+     - ``20_release_1_2.rst``
