@@ -14,6 +14,9 @@ BUILD    := build
 THREADS  ?= 4
 PLATFORM := $(BUILD)/platform/asap7_7m
 
+# constraints of the speed grade being built
+CONSTRAINTS_DIR ?= constraints
+
 help:
 	@sed -n '3,9p' Makefile
 

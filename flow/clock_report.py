@@ -9,7 +9,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-MODES = {"func": ["constraints/tcb_func.sdc"], "shift": ["constraints/tcb_shift.sdc"]}
+MODES = ["func", "shift"]
 CORNERS = ["SS", "TT", "FF"]
 
 # the clock tree's budgets in the specification: insertion at SS, the rest at every corner
@@ -33,7 +33,7 @@ def measure(args, mode, corner):
     out = args.work / f"{mode}_{corner}.txt"
     out.unlink(missing_ok=True)
     environment = dict(os.environ, CLOCK_CORNER=corner, CLOCK_DEF=str(args.def_file.resolve()),
-                       CLOCK_SDC=" ".join(str(Path(sdc).resolve()) for sdc in MODES[mode]),
+                       CLOCK_SDC=str((args.constraints / f"tcb_{mode}.sdc").resolve()),
                        CLOCK_SPEF=str((args.work / f"{corner}.spef").resolve()), CLOCK_OUT=str(out.resolve()), CLOCK_WORK=str(args.work.resolve()))
     log = args.work / f"{mode}_{corner}.log"
     with log.open("w") as handle:
@@ -77,6 +77,7 @@ def main():
     parser.add_argument("def_file", type=Path)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--constraints", type=Path, default=Path("constraints"), help="folder of tcb_func.sdc and tcb_shift.sdc")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--most-insertion", type=float, default=MOST_INSERTION_PS, help="ps, at the slow corner")
     parser.add_argument("--most-skew", type=float, default=MOST_SKEW_PS, help="ps, at every corner")

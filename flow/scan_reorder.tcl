@@ -1,22 +1,9 @@
-# Scan chains reordered by clock leaf, once the clock tree is built.
-#
-# The chains are stitched by location after the first global placement, before any tree exists, so
-# a hop often runs between leaves of different clock gates. Where the capturing leaf comes later
-# than the launching one at FF, only a flop's clock-to-output stands against the difference, and
-# hold repair pads the hop. Here every chain is rebuilt from the layout itself:
-#   - flops, their leaves (the clock gate or tree buffer that drives their clock pins) and the
-#     chains' ports are found by query;
-#   - each clock keeps its chains, its scan ports and its balance: the leaves are dealt out west to
-#     east to the clock's chains, which keep the stitch's lengths;
-#   - within a chain the leaves follow one another from the latest clock arrival at FF to the
-#     earliest, so that a hop between leaves launches no earlier than it captures; leaves that
-#     arrive within LEAF_TIE ps of each other count as level, and among those the nearest goes next;
-#   - within a leaf the flops follow their location, along the longer side of the leaf's spread.
-# Shift runs at 100 MHz, so the longer wires cost no setup. Hold is repaired after this step with
-# the flow's margin. The stage log reports each chain as the stitch does, which the scan checks read.
-#
-# Sourced by cts.tcl after the trees are built, with $block, $dbu and the timer's corners set.
+# The chains are stitched after the first placement, before any tree exists, so a hop often joins
+# leaves of different clock gates, and where the capturing leaf is later at FF, hold repair pads it.
+# They are rebuilt here from the tree, each chain taking its leaves from the latest FF arrival to
+# the earliest.
 
+# leaves that arrive within this many ps count as level, and the nearest of them goes next
 set leaf_tie 1.0
 set reorder_corner FF
 

@@ -75,13 +75,17 @@ def sync(source, target):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--eco", required=True, help="folder of the ECO's patches")
+    parser.add_argument("--eco", required=True, action="append",
+                        help="folder of the ECO's patches, given again for a patch set on top of another")
     parser.add_argument("--out", required=True, help="folder of the patched copy, relative to the project")
     args = parser.parse_args()
 
-    patches = sorted(f for f in os.listdir(args.eco) if f.endswith(".patch"))
-    if not patches:
-        sys.exit(f"eco_source: no patch in {args.eco}")
+    patches = []
+    for folder in args.eco:
+        names = sorted(f for f in os.listdir(folder) if f.endswith(".patch"))
+        if not names:
+            sys.exit(f"eco_source: no patch in {folder}")
+        patches += [os.path.join(folder, name) for name in names]
     with tempfile.TemporaryDirectory() as work:
         for item in COPIED:
             if os.path.isdir(item):
@@ -90,7 +94,7 @@ def main():
                 shutil.copy2(item, os.path.join(work, item))
         for patch in patches:
             result = subprocess.run(["patch", "-p1", "-F", "0", "--batch", "--forward", "--no-backup-if-mismatch",
-                                     "-d", work, "-i", os.path.abspath(os.path.join(args.eco, patch))],
+                                     "-d", work, "-i", os.path.abspath(patch)],
                                     capture_output=True, text=True)
             if result.returncode != 0:
                 sys.stdout.write(result.stdout + result.stderr)
