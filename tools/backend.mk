@@ -1,5 +1,5 @@
 LAYOUT_DIR ?= build/layout
-BACKEND_SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+BACKEND_SDC_FILES = $(sort $(wildcard $(CONSTRAINTS_DIR)/*.sdc))
 BACKEND_COMMON = $(BACKEND_SDC_FILES) flow/backend_setup.tcl tools/backend.mk tools/backend_stage.tcl tools/layout.mk
 
 # the ECO stage takes the final database to 7_eco; ECO=0 leaves the last database at 6_final
@@ -87,7 +87,7 @@ $(LAYOUT_DIR)/%.gds: $(LAYOUT_DIR)/%.def flow/gds.py build/platform/asap7_7m/tec
 # insertion delay, skew, port registers, SRAM lead and clock slew by mode and corner, in the open timer
 $(LAYOUT_DIR)/%_clocks.txt: $(LAYOUT_DIR)/%.def flow/clock_report.py flow/clock_measure.tcl flow/hold_buffers.py $(BACKEND_SDC_FILES)
 	PLATFORM_DIR=$(BACKEND_PLATFORM) TECH_LEF=$(abspath build/platform/asap7_7m/tech.lef) THREADS=$(LAYOUT_THREADS) \
-	python3 flow/clock_report.py $< --work $(LAYOUT_DIR)/$*_clocks --openroad $(LAYOUT_OPENROAD) \
+	python3 flow/clock_report.py $< --work $(LAYOUT_DIR)/$*_clocks --openroad $(LAYOUT_OPENROAD) --constraints $(CONSTRAINTS_DIR) \
 		$(addprefix --lef ,$(BACKEND_LEFS)) > $@.new \
 		|| { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@

@@ -15,7 +15,7 @@ HANDOFF_ALLOW = STA-1140,LPN-0006
 # A run ends with checks of the database that it reads. Timing is judged by sign-off, not here.
 HANDOFF_CHECKS = placement power_grid routed
 
-HANDOFF_ENV = PLATFORM_DIR=$(LAYOUT_PLATFORM) THREADS=$(LAYOUT_THREADS) SDC_DIR=$(abspath constraints) \
+HANDOFF_ENV = PLATFORM_DIR=$(LAYOUT_PLATFORM) THREADS=$(LAYOUT_THREADS) SDC_DIR=$(abspath $(CONSTRAINTS_DIR)) \
 	HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
 
 .PHONY: handoff handoff-faults track-table
@@ -24,7 +24,7 @@ HANDOFF_ENV = PLATFORM_DIR=$(LAYOUT_PLATFORM) THREADS=$(LAYOUT_THREADS) SDC_DIR=
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/check_abstract.txt
 
 # every view is made again when the content of the layout, the constraints or the scripts changes
-$(HANDOFF_DIR)/inputs: $(HANDOFF_DB) $(LAYOUT_LAST).gds $(HANDOFF_TECH_LEF) $(sort $(wildcard constraints/*.sdc)) \
+$(HANDOFF_DIR)/inputs: $(HANDOFF_DB) $(LAYOUT_LAST).gds $(HANDOFF_TECH_LEF) $(sort $(wildcard $(CONSTRAINTS_DIR)/*.sdc)) \
 		flow/handoff.tcl tools/handoff.mk tools/handoff_stage.tcl layout-force
 	$(call layout_hash,$(filter-out layout-force,$^),$(HANDOFF_ENV))
 

@@ -1,6 +1,6 @@
 LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/tcb.v
-LAYOUT_SDC ?= constraints/tcb_flow.sdc
+LAYOUT_SDC ?= $(CONSTRAINTS_DIR)/tcb_flow.sdc
 LAYOUT_TECH_LEF ?= build/platform/asap7_7m/tech.lef
 LAYOUT_THREADS ?= $(or $(THREADS),4)
 LAYOUT_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
@@ -19,7 +19,7 @@ LAYOUT_ENV = PLATFORM_DIR=$(LAYOUT_PLATFORM) THREADS=$(LAYOUT_THREADS) \
 	RESULTS_DIR=$(abspath $(LAYOUT_DIR)) \
 	$(foreach setting,SCAN_REORDER GATE_GRID TREE_NO_TIMING HOLD_DELAY_CELLS,$(if $(filter 1,$($(setting))),$(setting)=1))
 
-LAYOUT_SDC_FILES = $(sort $(LAYOUT_SDC) $(wildcard constraints/*.sdc))
+LAYOUT_SDC_FILES = $(sort $(LAYOUT_SDC) $(wildcard $(CONSTRAINTS_DIR)/*.sdc))
 
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) $(LAYOUT_TECH_LEF) tools/layout.mk tools/layout_stage.tcl \
 	$(addprefix flow/,setup.tcl floorplan.tcl macros.tcl pins.tcl scan_swap.tcl pdn.tcl) $(wildcard flow/outline.tcl)

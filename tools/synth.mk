@@ -1,5 +1,5 @@
 SYNTH_DIR ?= build/synth
-SYNTH_SDC ?= constraints/tcb_func.sdc
+SYNTH_SDC ?= $(CONSTRAINTS_DIR)/tcb_func.sdc
 SYNTH_DESIGN ?= design.json
 SYNTH_THREADS ?= $(or $(THREADS),4)
 
@@ -11,7 +11,7 @@ SYNTH_KIT_LIB := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
 SYNTH_LIBS := $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(SYNTH_KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
 	$(foreach macro,fakeram7_256x32 fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(SYNTH_KIT_LIB)/$(macro).lib)
 
-SYNTH_INPUTS = tools/synth.tcl $(SYNTH_RTL) $(wildcard constraints/*.sdc)
+SYNTH_INPUTS = tools/synth.tcl $(SYNTH_RTL) $(wildcard $(CONSTRAINTS_DIR)/*.sdc)
 
 .PHONY: synth eqcheck-synth synth-inputs
 
