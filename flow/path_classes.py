@@ -13,11 +13,13 @@ MACRO_IN = r"/(addr_in|wd_in|w_mask_in|we_in|ce_in)(\[\d+\])?$"
 RULES = [
     ("template read into the rule comparators", r"template_sram_\d+\.u_macro/rd_out", r"^u_classifier\."),
     ("SRAM read", r"\.u_macro/rd_out", r""),
+    ("descriptor fields into the rule comparators", r"^u_classifier\.", r"^u_classifier\.rule_match"),
     ("SRAM write", r"", MACRO_IN),
     ("descriptor inputs", r"^desc_", r""),
     ("descriptor inputs", r"", r"^desc_ready$"),
     ("verdict ports", r"^verdict_ready$", r""),
     ("verdict ports", r"", r"^verdict_(valid|data)"),
+    ("meter bank select and gather", r"", r"^u_buckets\.u_gather_(east|west)\.((bank|bus|write)_select|read_data)"),
     ("meter: scale (cycle 2)", r"", r"^u_buckets\.u_meter\.(scaled|mantissa)_"),
     ("meter: multiply and refill (cycle 3)", r"", r"^u_buckets\.u_meter\.(refill|older|clamp_bypass|precolor)"),
     ("meter loop (cycles 4 and 5)", r"", r"^u_buckets\.u_meter\.(clamped|state|color)"),
@@ -59,12 +61,13 @@ def main():
         classes.setdefault(classify(start, end), []).append((slack, start, end, depth))
 
     order = [name for name, _, _ in RULES]
-    print(f"{'class':40s} {'worst ps':>9s} {'failing':>8s} {'under ' + format(args.near, 'g') + ' ps':>10s}")
+    print(f"{sum(len(paths) for paths in classes.values())} endpoints in {args.table}")
+    print(f"{'class':45s} {'worst ps':>9s} {'failing':>8s} {'under ' + format(args.near, 'g') + ' ps':>10s}")
     for name in sorted(classes, key=lambda n: min(p[0] for p in classes[n])):
         paths = sorted(classes[name])
         failing = sum(1 for p in paths if p[0] < 0)
         near = sum(1 for p in paths if p[0] < args.near)
-        print(f"{name:40s} {paths[0][0]:9.1f} {failing:8d} {near:10d}")
+        print(f"{name:45s} {paths[0][0]:9.1f} {failing:8d} {near:10d}")
     for name in sorted(classes, key=lambda n: min(p[0] for p in classes[n])):
         for slack, start, end, depth in sorted(classes[name])[:args.examples]:
             print(f"  {name}: {slack:.1f} ps, {depth} stages, {start} -> {end}")

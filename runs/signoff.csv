@@ -14,6 +14,21 @@ tcb,setup_slack_ns,0.058387
 tcb,synth_cells,11980
 tcb,timed_endpoints,19484
 tcb,wire_length_um,467799
+tcb_1200mhz,bench_latency_cycles,13
+tcb_1200mhz,bench_mdesc_per_s,600.17
+tcb_1200mhz,cell_area_um2,2561.81
+tcb_1200mhz,core_area_um2,49044.5
+tcb_1200mhz,die_area_um2,50019.5
+tcb_1200mhz,excepted_endpoints,3109
+tcb_1200mhz,exceptions,16
+tcb_1200mhz,hold_slack_ns,0.005256
+tcb_1200mhz,max_delays_ns,0.833
+tcb_1200mhz,period_ns,0.833
+tcb_1200mhz,power_mw,152.973
+tcb_1200mhz,setup_slack_ns,0.024442
+tcb_1200mhz,synth_cells,12141
+tcb_1200mhz,timed_endpoints,19546
+tcb_1200mhz,wire_length_um,501229
 tcb_drop_red,bench_latency_cycles,13
 tcb_drop_red,bench_mdesc_per_s,530.16
 tcb_drop_red,cell_area_um2,2604.73

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Full sign-off of the three layouts: revision 1 (release 1.0), its drop-red ECO (release 1.1) and
-# revision 2 laid out in full (release 1.2), each to GDS, then the sign-off command and the project's own checks.
+# Full sign-off of the four layouts: revision 1 (release 1.0), its drop-red ECO (release 1.1),
+# revision 2 laid out in full (release 1.2) and the 1.2 GHz grade (release 1.3), each to GDS, then
+# the sign-off command and the project's own checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -47,8 +48,9 @@ make eco gds handoff THREADS="$threads" || exit 1
 make eco-synth THREADS="$threads" || exit 1
 make eco-handoff THREADS="$threads" || exit 1
 
-# revision 2 laid out in full
+# revision 2 laid out in full, and the 1.2 GHz grade
 make rev2-handoff THREADS="$threads" || exit 1
+make g1200-handoff THREADS="$threads" || exit 1
 
 check signoff signoff_pass tcb
 check scan-shift make scan-shift NETLIST="$final.v"
@@ -85,6 +87,21 @@ check rev2-hold-buffers make rev2-hold-buffers THREADS="$threads"
 check rev2-hold-buffers-fail make rev2-hold-buffers-faults THREADS="$threads"
 check rev2-same-abstract make rev2-same-abstract THREADS="$threads"
 check rev2-same-abstract-fail make rev2-same-abstract-faults THREADS="$threads"
+
+check signoff-1200mhz signoff_pass tcb_1200mhz
+check g1200-model make g1200-model-check
+check g1200-scan-shift make g1200-scan-shift THREADS="$threads"
+check g1200-reset-xcheck make g1200-reset-xcheck THREADS="$threads"
+check g1200-reset-xcheck-netlist make g1200-reset-xcheck-netlist THREADS="$threads"
+check g1200-clock-report make g1200-clock-report THREADS="$threads"
+check g1200-vt-share make g1200-vt-share THREADS="$threads"
+check g1200-track-table make g1200-track-table THREADS="$threads"
+check g1200-timing-views make g1200-views THREADS="$threads"
+check g1200-floorplan make g1200-check-floorplan THREADS="$threads"
+check g1200-hold-buffers make g1200-hold-buffers THREADS="$threads"
+check g1200-same-abstract make g1200-same-abstract THREADS="$threads"
+check g1200-mixed-standin make g1200-mixed-standin THREADS="$threads"
+check g1200-tie-cells make g1200-tie-cell-drc THREADS="$threads"
 
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"
