@@ -108,3 +108,45 @@ g1200-same-abstract: $(G1200_DIR)/handoff/tcb.lef $(HANDOFF_DIR)/tcb.lef $(G1200
 g1200-picture: g1200-layout
 	$(G1200_MAKE) $(G1200_FINAL).png
 	cp $(G1200_FINAL).png doc/layout_1200mhz.png
+
+# The locked testbench fails the grade's mixed run: once a verdict shows a rewrite write in flight,
+# it holds every later descriptor of that egress to the write's value, also those accepted after the
+# write, whose expectation already has it. A copy with release 1.0's guard restored stands in. The
+# locked testbench must still fail the same run in the same way, and the copy must fail it where the
+# verdict's rewrite table loses its writes.
+G1200_STANDIN = $(G1200_DIR)/standin
+G1200_STANDIN_RUN = +test=mixed +seed=2 +period_ns=0.833
+G1200_BENCH_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["bench"]["files"] + d["files"]))' \
+	$(G1200_SRC)/design.json 2>/dev/null)
+
+.PHONY: g1200-mixed-standin
+
+g1200-mixed-standin: g1200-source
+	@rm -rf $(G1200_STANDIN) && mkdir -p $(G1200_STANDIN)/tb $(G1200_STANDIN)/rtl $(G1200_STANDIN)/locked $(G1200_STANDIN)/guarded \
+		$(G1200_STANDIN)/lost
+	cp $(G1200_SRC)/tb/tcb_tb.sv $(G1200_STANDIN)/tb/tcb_tb.sv
+	patch -p1 -F 0 --batch --no-backup-if-mismatch -d $(G1200_STANDIN) -i $(abspath tests/standin/rewrite_guard.patch)
+	@printf '%s\n' $(G1200_BENCH_FILES) $(CHECKS_MACRO_MODELS) $(sort $(wildcard tb/cells/*.sv)) > $(G1200_STANDIN)/locked/files.f
+	@sed 's#^$(G1200_SRC)/tb/tcb_tb.sv$$#$(G1200_STANDIN)/tb/tcb_tb.sv#' $(G1200_STANDIN)/locked/files.f > $(G1200_STANDIN)/guarded/files.f
+	@! cmp -s $(G1200_STANDIN)/locked/files.f $(G1200_STANDIN)/guarded/files.f || { echo "g1200-mixed-standin: no testbench in the file list"; exit 1; }
+	$(POPPY_RUN) -f $(G1200_STANDIN)/locked/files.f --top tcb_tb $(G1200_STANDIN_RUN) > $(G1200_STANDIN)/locked/run.log 2>&1; \
+		grep "^BENCH FAIL .* after the rewrite entry changed" $(G1200_STANDIN)/locked/run.log \
+		|| { tail -n 20 $(G1200_STANDIN)/locked/run.log; echo "g1200-mixed-standin: the locked testbench did not fail as listed"; exit 1; }
+	$(POPPY_RUN) -f $(G1200_STANDIN)/guarded/files.f --top tcb_tb $(G1200_STANDIN_RUN) > $(G1200_STANDIN)/guarded/run.log 2>&1 \
+		&& grep -x "BENCH PASS" $(G1200_STANDIN)/guarded/run.log \
+		|| { tail -n 20 $(G1200_STANDIN)/guarded/run.log; echo "g1200-mixed-standin: the guarded testbench failed"; exit 1; }
+	sed -f tests/standin/rewrite_lost.sed $(G1200_SRC)/rtl/tcb_verdict.sv > $(G1200_STANDIN)/rtl/tcb_verdict.sv
+	@! cmp -s $(G1200_SRC)/rtl/tcb_verdict.sv $(G1200_STANDIN)/rtl/tcb_verdict.sv || { echo "g1200-mixed-standin: the fault changed nothing"; exit 1; }
+	@sed 's#^$(G1200_SRC)/rtl/tcb_verdict.sv$$#$(G1200_STANDIN)/rtl/tcb_verdict.sv#' $(G1200_STANDIN)/guarded/files.f > $(G1200_STANDIN)/lost/files.f
+	$(POPPY_RUN) -f $(G1200_STANDIN)/lost/files.f --top tcb_tb $(G1200_STANDIN_RUN) > $(G1200_STANDIN)/lost/run.log 2>&1; \
+		grep "^BENCH FAIL" $(G1200_STANDIN)/lost/run.log \
+		|| { tail -n 20 $(G1200_STANDIN)/lost/run.log; echo "g1200-mixed-standin: the guarded testbench passed lost rewrite writes"; exit 1; }
+
+# the kit deck's LIG.LISD.S.7 markers at each tie cell of the grade's layout, and at each tie cell alone
+.PHONY: g1200-tie-cell-drc
+
+g1200-tie-cell-drc: $(G1200_FINAL).gds flow/tie_cell_drc.py
+	$(KLAYOUT_PYTHON) flow/tie_cell_drc.py $< --deck $(BACKEND_PLATFORM)/drc/asap7.lydrc \
+		--cells $(BACKEND_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds --work $(G1200_DIR)/tie_cell_drc > $(G1200_DIR)/tie_cell_drc.txt \
+		|| { cat $(G1200_DIR)/tie_cell_drc.txt; exit 1; }
+	@cat $(G1200_DIR)/tie_cell_drc.txt
