@@ -1,6 +1,7 @@
 # The 1.2 GHz speed grade (release 1.3): revision 2's sources with the grade's patch set, synthesized
 # and laid out in full against the grade's constraints in a build folder of its own, with the
 # release 1.2 flow settings. Outline, macros, pins and pin order are release 1.0's.
+HANDOFF_DIR ?= build/handoff
 G1200_DIR = build/g1200
 G1200_SRC = $(G1200_DIR)/src
 G1200_SYNTH = $(G1200_DIR)/synth
