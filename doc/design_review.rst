@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan added
 findings S1 to S4, a reading of the signed-off layout before hand-off
-added C1 to C6, and the drop-red change of revision 2 added D1. Each row gives the failing case, its severity, the fix
+added C1 to C6, the drop-red change of revision 2 added D1, the reading
+of release 1.1 added E1 to E3, and the reading of release 1.2 and the
+1.2 GHz grade added F1 to F4. Each row gives the failing case, its severity, the fix
 that the specification carries, and the test or run that covers it. A row
 stays open until that test or run exists and passes. The status column names
 the run that last showed it. The bench runs are named as in the design
@@ -243,3 +245,46 @@ reference model run as ``test=case`` with the named case file.
      - Kept in the README's open list.
      - none
      - open, listed
+   * - F1
+     - The scan reorder script opens with a 17-line summary of its steps,
+       which the other flow scripts do not.
+     - low
+     - The opening comment keeps only why the chains are rebuilt after the
+       tree, and the tie rule's value has its own comment.
+     - the release run's DEF checksums of revision 2's full layout, which
+       the script builds
+     - closed: run 24
+   * - F2
+     - Revision 2's untimed tree put its port registers 25.7 ps from the
+       mean against 10.5 ps in revision 1, and cost 20.6 ps of setup at SS.
+     - medium
+     - The grade's tree was chosen from its worst paths among an untimed
+       tree, a timed tree, and both with the APB ports held in layout. Only
+       the untimed tree passes the clock report and routes. The timed tree
+       leaves the SRAM clock lead at FF under 20 ps.
+     - clock report and sign-off ``slack`` on each try (run 22)
+     - closed: port registers within 13.9 ps (clock report) and 15.3 ps
+       (sign-off) of the mean, run 23
+   * - F3
+     - Four ``LIG.LISD.S.7`` markers lie inside the full layout's only
+       ``TIELOx1``, untraced.
+     - low
+     - Traced to the tie cells' own drawing against the kit deck's coding
+       of the rule, which checks any edges where the rule names corners.
+       Every tie cell gives four markers in every orientation and beside any
+       neighbour, and the kit has no other tie cell, so the markers stay.
+     - ``make g1200-tie-cell-drc`` (run 23)
+     - closed: cause stated, markers stay
+   * - F4
+     - The locked testbench holds a descriptor accepted after a rewrite
+       write has ended to the write's alternative once an earlier verdict
+       showed the write, so its mixed run fails at 833 ps although the
+       design gives the expected verdict.
+     - high
+     - None in the design. The items stand in ``tb/pending`` for the grade
+       until the locked testbench regains release 1.0's condition
+       (``e.has_alternative``) on that check.
+     - ``make g1200-mixed-standin``: the locked testbench fails the run,
+       the testbench with the condition passes it and fails it on RTL that
+       loses rewrite writes (run 23)
+     - open

@@ -81,12 +81,47 @@ run records, from a clean checkout of commit aecfd24, for all three layouts;
 its routed DEFs equal those of runs 17 and 19 byte for byte, and the run
 record gives their checksums.
 
-Which layout to take: release 1.2's revision 2 layout (``build/rev2``) for a
-chip that wants the drop-red function, since it holds 200 hold buffers in
-place of 1,032 and more hold slack at FF than the ECO layout (run 19);
-release 1.1's ECO layout where a chip has already closed timing on release
-1.0's views and wants only a metal and cell change; release 1.0 where the
-drop-red bit is not wanted. ``ID`` reads 2 in both revision 2 layouts.
+Release 1.3 adds the 1.2 GHz grade: revision 2's function, synthesized
+against the grade's constraints (``constraints/1200mhz``, core clock 833
+ps) and laid out in full like release 1.2's revision 2 layout. ``make
+g1200-handoff`` builds its views into ``build/g1200/handoff`` from the final
+database ``build/g1200/layout/7_eco``. Its die, outline, macro placement,
+pin names, pin shapes and pin order are release 1.0's, as ``make
+g1200-same-abstract`` shows, so a chip that placed any earlier release
+takes it in the same place. Its cells, netlist, parasitics, timing views,
+constraints and clock tree are its own. Its views time the ports against
+833 ps, and the chip level must read them at that clock. The views of
+release 1.3 are those of its release run, run 24 of the run records, from a
+clean checkout, for all four layouts. The grade's sign-off is open on one
+run of the locked testbench (run 23), which the README lists.
+
+Which layout to take, for each bin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin and function
+     - Layout
+     - Views
+   * - 1.2 GHz, drop-red bit
+     - the grade (release 1.3)
+     - ``build/g1200/handoff``
+   * - 1.06 GHz, drop-red bit, new floorplan work at the chip level
+     - revision 2 in full (release 1.2); 200 hold buffers in place of
+       1,032, and more hold slack at FF than the ECO layout (run 19)
+     - ``build/rev2/handoff``
+   * - 1.06 GHz, drop-red bit, timing closed on release 1.0's views
+     - the ECO layout (release 1.1), a metal and cell change of release 1.0
+     - ``build/eco/drop_red/handoff``
+   * - 1.06 GHz, no drop-red bit
+     - revision 1 (release 1.0)
+     - ``build/handoff``
+
+The grade also meets the 1.06 GHz constraints, with +119.8 ps of setup at
+SS (run 23), so a chip may run it at either clock, but its views are written
+at 833 ps.
+``ID`` reads 2 in every revision 2 layout, the grade's included; the bin is
+the clock that the chip supplies.
 
 The layout blocks M7 over the middle third so that the router keeps out of
 the reserved band. The abstract is written without that blockage, because the
@@ -211,12 +246,15 @@ cells, and the chip's grid down to the straps keeps the other 1.5%
 (10.5 mV). The sign-off reads 1.22% (8.53 mV) per rail in the block with
 ideal supplies at the M7 straps (run 15, and 1.21% on the grid's first layout
 in run 12), an estimate that rests on the SRAMs' stated power. The block
-draws 135 mW on the workload (run 15), 193 mA per rail.
+draws 135 mW on the workload (run 15), 193 mA per rail. The 1.2 GHz grade
+reads 1.34% (9.36 mV) and draws 153 mW on the workload at 833 ps (run 23),
+219 mA per rail.
 
 Clocks and resets
 -----------------
 
-``clk`` (0.943 ns) and ``pclk`` (10 ns) are asynchronous and enter on the
+``clk`` (0.943 ns, or 0.833 ns for the 1.2 GHz grade) and ``pclk`` (10 ns)
+are asynchronous and enter on the
 south edge. Both resets are asserted asynchronously and released inside the
 block by its own synchronizers, so the chip level needs only to hold each
 reset low for its minimum length with both clocks running: 50 ns (five
@@ -237,13 +275,13 @@ Port timing
      - Driver and load
    * - ``desc_*``
      - ``clk``
-     - 0.38 ns
-     - 0.38 ns
+     - 0.38 ns (grade: 0.336 ns)
+     - 0.38 ns (grade: 0.336 ns)
      - ``BUFx2_ASAP7_75t_L``, 4 fF
    * - ``verdict_*``
      - ``clk``
-     - 0.47 ns
-     - 0.47 ns
+     - 0.47 ns (grade: 0.415 ns)
+     - 0.47 ns (grade: 0.415 ns)
      - ``BUFx2_ASAP7_75t_L``, 10 fF
    * - ``apb_*``
      - ``pclk``
@@ -276,6 +314,24 @@ register's time after the clock pin. Run 15 measured it:
    * - FF
      - 157.7 ps, 181.9 ps
      - 86.6 ps, 100.5 ps
+
+The grade's reference registers, from its views (run 23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, early and late
+     - ``pclk``, early and late
+   * - SS
+     - 276.3 ps, 321.4 ps
+     - 162.1 ps, 187.2 ps
+   * - TT
+     - 212.1 ps, 245.0 ps
+     - 121.9 ps, 140.3 ps
+   * - FF
+     - 176.2 ps, 202.4 ps
+     - 100.3 ps, 114.8 ps
 
 The late figure serves setup and the early one hold. The parser abuts the
 west edge, and the traffic manager lies across the spine from the east edge,

@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 0.943 ns
+     - core clock, 0.943 ns, or 0.833 ns in the 1.2 GHz grade
    * - ``rst_n``
      - in
      - 1
@@ -227,8 +227,14 @@ The latency from the accept edge to the edge that hands over its verdict is
 a fixed number of cycles when ``verdict_ready`` is high, at most 22. With
 ``desc_valid`` and ``verdict_ready`` held high and no table command, the
 slice accepts 8,191 descriptors in every 8,192 slots, which is 530.16 M
-descriptors/s at 0.943 ns. A meter or counter command under full traffic
-costs one more slot in 4,096 at most, which leaves 530.03 M descriptors/s.
+descriptors/s at 0.943 ns and 600.17 M descriptors/s at 0.833 ns. A meter or
+counter command under full traffic costs one more slot in 4,096 at most,
+which leaves 530.03 or 600.02 M descriptors/s.
+
+The 1.2 GHz grade of release 1.3 is revision 2 run at 0.833 ns. Every port,
+register and cycle count in this document holds for it unchanged, the
+latency included. ``ID`` reads 2 in both grades, since the grade is set by
+the clock that the chip supplies, which software knows.
 
 Slot scheduling
 ---------------
@@ -538,8 +544,8 @@ read as zero and ignore writes.
      - ``ID``
      - read
      - ``0x5443`` in bits 31:16, ``RULES_PER_TEMPLATE`` in bits 15:8, the
-       revision in bits 7:0: 1 in release 1.0, 2 in the drop-red revision
-       of release 1.1
+       revision in bits 7:0: 1 in release 1.0, 2 in revision 2 (releases
+       1.1 and 1.2, and the 1.2 GHz grade of release 1.3)
    * - 0x004
      - ``STATUS``
      - read

@@ -730,3 +730,32 @@ rebuilt without them:
 
 The hold buffers of this layout are held to 100 on scan inputs and 330 in
 all, and its cell area to 2,565 um2. Run 19 gives its figures.
+
+1.2 GHz grade
+-------------
+
+Release 1.3 adds a faster bin of revision 2. It has revision 2's function,
+registers and ``ID`` value, release 1.0's outline, pins, pin order, macro
+places and power grid, and is signed off with a core clock of 833 ps at SS,
+0.63 V, 100 C with 5% OCV. At one descriptor every two cycles it carries
+600 M descriptors/s. The latency stays at 13 cycles, which is 10.8 ns.
+
+The grade's constraints keep the release's structure. The descriptor
+interface has 336 ps of the period (40%) and the verdict interface 415 ps
+(50%). Resets, crossings, scan ports in functional mode and functional
+ports in shift mode are bounded by one core period, 833 ps. APB, scan
+shift, uncertainty, derates, the hold margin and the Clock tree section's
+budgets are unchanged. The SRAM power figures are the 1.06 GHz estimates
+scaled by 943/833.
+
+At SS the figures of the Timing budget section leave 640 ps of one 833 ps
+cycle, or 608 ps of logic after the derate, and about 460 ps after an SRAM
+read. The RTL was pipelined for 714 ps of logic, and its deepest paths, the
+rate multiply, the meter loop and the bank select, still fit once synthesis
+and the layout's repair aim at 833 ps. The grade therefore has no RTL
+change of its own.
+
+The grade is laid out in full with revision 2's four flow settings,
+including the tree balanced without timing, which holds the SRAM clock lead
+at FF where a timed tree does not. Its hold buffers are held to 100 on scan
+inputs and 330 in all, and its hold slack at FF to 3.2 ps.

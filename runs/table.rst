@@ -243,3 +243,36 @@ area without fill.
      - 16,525, 16,549, 15,645
      - 2,601, 2,605, 2,533
      - ``20_release_1_2.rst``
+   * - 21
+     - working tree of 75e8713 and a61acd3
+     - the 1.2 GHz grade's trial: revision 2 at 833 ps, placed paths by class, then the whole flow
+     - -64.5 placed (ideal clocks), +24.4 routed (sign-off)
+     - -101.2 placed, 0 routed
+     - +5.3 (sign-off, FF)
+     - 81 (global route repair)
+     - 0
+     - 15,774
+     - 2,562
+     - ``21_grade_trial.rst``
+   * - 22
+     - working trees before 75e8713
+     - the grade's clock tree: untimed, timed, and both with the APB ports held in layout
+     - +24.4, +43.4 (sign-off); the third not routed
+     - 0
+     - +5.3, +8.8 (sign-off, FF)
+     - 81, 43, 821 and 863
+     - 0, 0, 539 and 529
+     - 15,774, 15,714
+     - 2,562, 2,556
+     - ``22_grade_tree.rst``
+   * - 23
+     - a61acd3 to bee564c
+     - the grade laid out in full, its whole sign-off (open on the locked testbench) and project checks
+     - +24.4 (sign-off)
+     - 0
+     - +5.3 (sign-off, FF)
+     - 81
+     - 0
+     - 15,774
+     - 2,562
+     - ``23_grade_layout.rst``
