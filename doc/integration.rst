@@ -92,7 +92,8 @@ takes it in the same place. Its cells, netlist, parasitics, timing views,
 constraints and clock tree are its own. Its views time the ports against
 833 ps, and the chip level must read them at that clock. The views of
 release 1.3 are those of its release run, run 24 of the run records, from a
-clean checkout, for all four layouts. The grade's sign-off is open on one
+clean checkout of commit 0593fd9, for all four layouts; its routed DEFs
+equal those of runs 17, 19 and 23 byte for byte. The grade's sign-off is open on one
 run of the locked testbench (run 23), which the README lists.
 
 Which layout to take, for each bin:

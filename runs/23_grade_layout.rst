@@ -71,6 +71,22 @@ that copy must fail it on RTL whose rewrite table loses its writes
 drawn at 833 ps, since the mutant check needs every run to pass first; the
 grade's RTL is revision 2's, whose mutant results are run 16's.
 
+RTL and macros
+--------------
+
+The grade's 26 RTL files are byte-identical to revision 2's patched copy
+(``cmp`` of ``build/g1200/src/rtl`` against ``build/eco/drop_red/src/rtl``),
+so no register moved and there is no RTL change to prove against revision
+2. The equivalence checker proved the grade's synthesized netlist equal to
+that RTL (``make eqcheck-synth`` with the grade's folders):
+
+.. code-block:: text
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+
+No macro moved. Every class meets 833 ps with the released macro places
+(run 21), so no report of the grade shows a need to move one.
+
 The project's checks
 --------------------
 

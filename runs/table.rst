@@ -249,7 +249,7 @@ area without fill.
      - -64.5 placed (ideal clocks), +24.4 routed (sign-off)
      - -101.2 placed, 0 routed
      - +5.3 (sign-off, FF)
-     - 81 (global route repair)
+     - 0 (81 before the repair's reroute)
      - 0
      - 15,774
      - 2,562
@@ -260,7 +260,7 @@ area without fill.
      - +24.4, +43.4 (sign-off); the third not routed
      - 0
      - +5.3, +8.8 (sign-off, FF)
-     - 81, 43, 821 and 863
+     - 81, 43, 821 and 863 before the repair's reroute
      - 0, 0, 539 and 529
      - 15,774, 15,714
      - 2,562, 2,556
@@ -271,8 +271,19 @@ area without fill.
      - +24.4 (sign-off)
      - 0
      - +5.3 (sign-off, FF)
-     - 81
+     - 0
      - 0
      - 15,774
      - 2,562
      - ``23_grade_layout.rst``
+   * - 24
+     - 0593fd9
+     - release 1.3 from a clean checkout: all four layouts, ``make signoff RELEASE=1``; the grade's sign-off fails on the locked testbench
+     - +58.4, +58.5, +37.8, +24.4 (sign-off)
+     - 0
+     - +3.2, +3.4, +5.5, +5.3 (sign-off, FF)
+     - 0
+     - 0
+     - 16,525, 16,549, 15,645, 15,774
+     - 2,601, 2,605, 2,533, 2,562
+     - ``24_release_1_3.rst``
