@@ -110,38 +110,52 @@ g1200-picture: g1200-layout
 	$(G1200_MAKE) $(G1200_FINAL).png
 	cp $(G1200_FINAL).png doc/layout_1200mhz.png
 
-# The locked testbench fails the grade's mixed run: once a verdict shows a rewrite write in flight,
-# it holds every later descriptor of that egress to the write's value, also those accepted after the
-# write, whose expectation already has it. A copy with release 1.0's guard restored stands in. The
-# locked testbench must still fail the same run in the same way, and the copy must fail it where the
-# verdict's rewrite table loses its writes.
-G1200_STANDIN = $(G1200_DIR)/standin
-G1200_STANDIN_RUN = +test=mixed +seed=2 +period_ns=0.833
-G1200_BENCH_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["bench"]["files"] + d["files"]))' \
-	$(G1200_SRC)/design.json 2>/dev/null)
+# The mixed test at the periods and seeds where the testbench of releases 1.1 to 1.3 failed, in the
+# simulator, on a descriptor accepted after a rewrite write had ended (runs 23 and 25). On revision
+# 2's RTL each run must pass with the corrected testbench. The faults target runs the first of them
+# with that testbench's old condition (tests/phases/unguarded.sed), which must fail as it did.
+MIXED_DIR = build/mixed_phases
+MIXED_PERIODS = 0.943 0.9 0.87 0.833
+MIXED_SEEDS = 1 2 3 4 5
+MIXED_BENCH_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["bench"]["files"] + d["files"]))' \
+	$(ECO_DIR)/src/design.json 2>/dev/null)
+MIXED_RUN = $(POPPY) sim --timescale 1ns/1ps --threads 1 --build-threads 1 --seed 1 --top tcb_tb
 
-.PHONY: g1200-mixed-standin
+.PHONY: mixed-phases mixed-phases-faults
 
-g1200-mixed-standin: g1200-source
-	@rm -rf $(G1200_STANDIN) && mkdir -p $(G1200_STANDIN)/tb $(G1200_STANDIN)/rtl $(G1200_STANDIN)/locked $(G1200_STANDIN)/guarded \
-		$(G1200_STANDIN)/lost
-	cp $(G1200_SRC)/tb/tcb_tb.sv $(G1200_STANDIN)/tb/tcb_tb.sv
-	patch -p1 -F 0 --batch --no-backup-if-mismatch -d $(G1200_STANDIN) -i $(abspath tests/standin/rewrite_guard.patch)
-	@printf '%s\n' $(G1200_BENCH_FILES) $(CHECKS_MACRO_MODELS) $(sort $(wildcard tb/cells/*.sv)) > $(G1200_STANDIN)/locked/files.f
-	@sed 's#^$(G1200_SRC)/tb/tcb_tb.sv$$#$(G1200_STANDIN)/tb/tcb_tb.sv#' $(G1200_STANDIN)/locked/files.f > $(G1200_STANDIN)/guarded/files.f
-	@! cmp -s $(G1200_STANDIN)/locked/files.f $(G1200_STANDIN)/guarded/files.f || { echo "g1200-mixed-standin: no testbench in the file list"; exit 1; }
-	$(POPPY_RUN) -f $(G1200_STANDIN)/locked/files.f --top tcb_tb $(G1200_STANDIN_RUN) > $(G1200_STANDIN)/locked/run.log 2>&1; \
-		grep "^BENCH FAIL .* after the rewrite entry changed" $(G1200_STANDIN)/locked/run.log \
-		|| { tail -n 20 $(G1200_STANDIN)/locked/run.log; echo "g1200-mixed-standin: the locked testbench did not fail as listed"; exit 1; }
-	$(POPPY_RUN) -f $(G1200_STANDIN)/guarded/files.f --top tcb_tb $(G1200_STANDIN_RUN) > $(G1200_STANDIN)/guarded/run.log 2>&1 \
-		&& grep -x "BENCH PASS" $(G1200_STANDIN)/guarded/run.log \
-		|| { tail -n 20 $(G1200_STANDIN)/guarded/run.log; echo "g1200-mixed-standin: the guarded testbench failed"; exit 1; }
-	sed -f tests/standin/rewrite_lost.sed $(G1200_SRC)/rtl/tcb_verdict.sv > $(G1200_STANDIN)/rtl/tcb_verdict.sv
-	@! cmp -s $(G1200_SRC)/rtl/tcb_verdict.sv $(G1200_STANDIN)/rtl/tcb_verdict.sv || { echo "g1200-mixed-standin: the fault changed nothing"; exit 1; }
-	@sed 's#^$(G1200_SRC)/rtl/tcb_verdict.sv$$#$(G1200_STANDIN)/rtl/tcb_verdict.sv#' $(G1200_STANDIN)/guarded/files.f > $(G1200_STANDIN)/lost/files.f
-	$(POPPY_RUN) -f $(G1200_STANDIN)/lost/files.f --top tcb_tb $(G1200_STANDIN_RUN) > $(G1200_STANDIN)/lost/run.log 2>&1; \
-		grep "^BENCH FAIL" $(G1200_STANDIN)/lost/run.log \
-		|| { tail -n 20 $(G1200_STANDIN)/lost/run.log; echo "g1200-mixed-standin: the guarded testbench passed lost rewrite writes"; exit 1; }
+# one run: $(1) folder, $(2) period, $(3) seed; its pclk phase and BENCH line go into $(1)/result
+define mixed_run
+	timeout $(CHECKS_TIMEOUT) $(MIXED_RUN) -f $(1)/files.f +test=mixed +seed=$(3) +period_ns=$(2) > $(1)/run_$(2)_$(3).log 2>&1; \
+	printf '%s %s %s %s\n' $(2) $(3) "$$(sed -n 's/.*pclk phase \([0-9.]*\) ns.*/\1/p' $(1)/run_$(2)_$(3).log | head -n 1)" \
+		"$$(grep -m1 '^BENCH ' $(1)/run_$(2)_$(3).log || echo 'no BENCH line')" >> $(1)/result
+endef
+
+mixed-phases: eco-source
+	@rm -rf $(MIXED_DIR)/corrected && mkdir -p $(MIXED_DIR)/corrected
+	@printf '%s\n' $(MIXED_BENCH_FILES) $(CHECKS_MACRO_MODELS) $(sort $(wildcard tb/cells/*.sv)) > $(MIXED_DIR)/corrected/files.f
+	@grep -q '^$(ECO_DIR)/src/tb/tcb_tb.sv$$' $(MIXED_DIR)/corrected/files.f || { echo "mixed-phases: no testbench in the file list"; exit 1; }
+	@grep -q 'e.has_alternative && (e.alternative_profile' $(ECO_DIR)/src/tb/tcb_tb.sv || { echo "mixed-phases: the testbench lacks the corrected condition"; exit 1; }
+	@for period in $(MIXED_PERIODS); do \
+		for seed in $(MIXED_SEEDS); do ( $(call mixed_run,$(MIXED_DIR)/corrected,$$period,$$seed) ) & done; wait; \
+	done
+	@sort -k1,1nr -k2,2n $(MIXED_DIR)/corrected/result > $(MIXED_DIR)/corrected/table.txt && cat $(MIXED_DIR)/corrected/table.txt
+	@test $$(wc -l < $(MIXED_DIR)/corrected/table.txt) -eq $(words $(foreach p,$(MIXED_PERIODS),$(MIXED_SEEDS))) \
+		|| { echo "mixed-phases: runs missing"; exit 1; }
+	@! grep -v ' BENCH PASS$$' $(MIXED_DIR)/corrected/table.txt || { echo "mixed-phases: FAIL"; exit 1; }
+	@echo "mixed-phases: PASS, $$(wc -l < $(MIXED_DIR)/corrected/table.txt) runs"
+
+mixed-phases-faults: eco-source
+	@rm -rf $(MIXED_DIR)/unguarded && mkdir -p $(MIXED_DIR)/unguarded/tb
+	sed -f tests/phases/unguarded.sed $(ECO_DIR)/src/tb/tcb_tb.sv > $(MIXED_DIR)/unguarded/tb/tcb_tb.sv
+	@! cmp -s $(ECO_DIR)/src/tb/tcb_tb.sv $(MIXED_DIR)/unguarded/tb/tcb_tb.sv || { echo "mixed-phases-faults: the edit changed nothing"; exit 1; }
+	@printf '%s\n' $(MIXED_BENCH_FILES) $(CHECKS_MACRO_MODELS) $(sort $(wildcard tb/cells/*.sv)) \
+		| sed 's#^$(ECO_DIR)/src/tb/tcb_tb.sv$$#$(MIXED_DIR)/unguarded/tb/tcb_tb.sv#' > $(MIXED_DIR)/unguarded/files.f
+	@grep -q '^$(MIXED_DIR)/unguarded/tb/tcb_tb.sv$$' $(MIXED_DIR)/unguarded/files.f || { echo "mixed-phases-faults: no testbench in the file list"; exit 1; }
+	@$(call mixed_run,$(MIXED_DIR)/unguarded,$(firstword $(MIXED_PERIODS)),$(firstword $(MIXED_SEEDS)))
+	@cat $(MIXED_DIR)/unguarded/result
+	@grep -q 'BENCH FAIL .* after the rewrite entry changed' $(MIXED_DIR)/unguarded/result \
+		|| { echo "mixed-phases-faults: the old condition passed"; exit 1; }
+	@echo "mixed-phases-faults: the old condition fails as it did"
 
 # the kit deck's LIG.LISD.S.7 markers at each tie cell of the grade's layout, and at each tie cell alone
 .PHONY: g1200-tie-cell-drc

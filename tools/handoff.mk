@@ -76,3 +76,20 @@ track-table: $(LAYOUT_LAST).def flow/track_table.py flow/def_reader.py $(HANDOFF
 		|| { cat $(TRACK_TABLE).new; rm -f $(TRACK_TABLE).new; exit 1; }
 	@mv $(TRACK_TABLE).new $(TRACK_TABLE)
 	@tail -n 2 $(TRACK_TABLE)
+
+# Each corner's view written again with the inputs of a gate that carry one signal switching
+# together, as the views were written up to release 1.3, and compared table by table with the view
+# as it is written now (run 25).
+HANDOFF_JOINT_DIR = $(HANDOFF_DIR)/joint_inputs
+
+.PHONY: views-joint-change
+
+views-joint-change: $(HANDOFF_DIR)/tcb_func.sdc $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tcb_$(corner).lib) flow/view_change.py
+	@rm -rf $(HANDOFF_JOINT_DIR) && mkdir -p $(HANDOFF_JOINT_DIR)/work
+	@cp $(HANDOFF_DIR)/tcb_func.sdc $(HANDOFF_JOINT_DIR)/tcb_func.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+		$(HANDOFF_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_JOINT_DIR)) HANDOFF_STEP=corner HANDOFF_CORNER=$$corner HANDOFF_JOINT_INPUTS=1 \
+		HANDOFF_CHECKS='$(HANDOFF_CHECKS)' $(LAYPNR) --no-guess --allow $(HANDOFF_ALLOW) -exit tools/handoff_stage.tcl \
+			> $(HANDOFF_JOINT_DIR)/work/$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_JOINT_DIR)/work/$$corner.log; exit 1; }; \
+		python3 flow/view_change.py $(HANDOFF_JOINT_DIR)/tcb_$$corner.lib $(HANDOFF_DIR)/tcb_$$corner.lib || exit 1; \
+	done
