@@ -46,8 +46,9 @@ check eco-model make eco-model-check
 check eco-function signoff_partial "$logs/eco-function.txt" signoff/tcb_drop_red.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff-eco-function" -j "$threads"
 check rev2-reorder make rev2-reorder-check THREADS="$threads"
 check g1200-place make g1200-place THREADS="$threads"
-check g1200-function signoff_partial "$logs/g1200-function.txt" signoff/tcb_1200mhz.toml --only lock,design,bench --out "$logs/signoff-g1200-function" -j "$threads"
-check g1200-mixed-standin make g1200-mixed-standin THREADS="$threads"
+check g1200-function signoff_partial "$logs/g1200-function.txt" signoff/tcb_1200mhz.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff-g1200-function" -j "$threads"
+check mixed-phases make mixed-phases
+check mixed-phases-fail make mixed-phases-faults
 check g1200-early signoff_partial "$logs/g1200-early.txt" signoff/tcb_1200mhz.toml --early build/g1200/layout/2_place.def --out "$logs/signoff-g1200-early" -j "$threads"
 check unit-tests make unit-tests THREADS="$threads"
 check unit-tests-fail make unit-tests-faults THREADS="$threads"

@@ -100,7 +100,8 @@ check g1200-timing-views make g1200-views THREADS="$threads"
 check g1200-floorplan make g1200-check-floorplan THREADS="$threads"
 check g1200-hold-buffers make g1200-hold-buffers THREADS="$threads"
 check g1200-same-abstract make g1200-same-abstract THREADS="$threads"
-check g1200-mixed-standin make g1200-mixed-standin THREADS="$threads"
+check mixed-phases make mixed-phases
+check mixed-phases-fail make mixed-phases-faults
 check g1200-tie-cells make g1200-tie-cell-drc THREADS="$threads"
 
 if [ "$failed" -ne 0 ]; then

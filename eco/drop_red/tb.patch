@@ -125,7 +125,7 @@ index 71e92d6..2e2db7c 100644
          e = pending_verdicts.pop_front();
 -        if (e.has_alternative && rewrite_switched[e.egress]) begin
 +        // once a verdict shows a table write, every later one must show it
-+        if (e.alternative_profile ? profile_switched[e.subscriber] : rewrite_switched[e.egress]) begin
++        if (e.has_alternative && (e.alternative_profile ? profile_switched[e.subscriber] : rewrite_switched[e.egress])) begin
              if ((v & e.care) != (e.alternative & e.care))
 -                fail($sformatf("verdict %h, expected %h after the rewrite entry changed", v, e.alternative));
 +                fail($sformatf("verdict %h, expected %h after the %s entry changed", v, e.alternative,
