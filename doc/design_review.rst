@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan added
 findings S1 to S4, a reading of the signed-off layout before hand-off
 added C1 to C6, the drop-red change of revision 2 added D1, the reading
-of release 1.1 added E1 to E3, and the reading of release 1.2 and the
-1.2 GHz grade added F1 to F4. Each row gives the failing case, its severity, the fix
+of release 1.1 added E1 to E3, the reading of release 1.2 and the
+1.2 GHz grade added F1 to F4, and the reading of release 1.3 added G1 to
+G3. Each row gives the failing case, its severity, the fix
 that the specification carries, and the test or run that covers it. A row
 stays open until that test or run exists and passes. The status column names
 the run that last showed it. The bench runs are named as in the design
@@ -281,10 +282,41 @@ reference model run as ``test=case`` with the named case file.
        showed the write, so its mixed run fails at 833 ps although the
        design gives the expected verdict.
      - high
-     - None in the design. The items stand in ``tb/pending`` for the grade
-       until the locked testbench regains release 1.0's condition
-       (``e.has_alternative``) on that check.
-     - ``make g1200-mixed-standin``: the locked testbench fails the run,
-       the testbench with the condition passes it and fails it on RTL that
-       loses rewrite writes (run 23)
-     - open
+     - None in the design. The lock's testbench patch regained release 1.0's
+       condition (``e.has_alternative``) on that check, and the grade's
+       rows of ``tb/pending`` were dropped.
+     - the grade's sign-off ``bench``, ``coverage``, ``mutants`` and
+       ``gatesim`` at 833 ps; ``make mixed-phases``: the mixed test at 0.943,
+       0.9, 0.87 and 0.833 ns with five ``pclk`` phases each, which fail with
+       the old condition (run 25)
+     - closed: run 26
+   * - G1
+     - The grade's timing views sit at 0.99% of the period from flat timing,
+       against the 1% tolerance, on ``verdict_ready``'s setup at SS.
+     - medium
+     - Traced to the router's timer, which takes the two inputs of an
+       ``AO33x2`` on one net as switching together and adds 8.3 ps to the
+       arc; the sign-off's timer and OpenSTA take them one by one. The views
+       are written with the joint inputs off, which changes every layout's
+       views and no DEF.
+     - ``make timing-views`` on each layout, ``make views-joint-change``
+       (runs 25 and 26)
+     - closed: run 26
+   * - G2
+     - Shift-mode setup fell from +122.5 to +32.4 ps on the one-period bound
+       of the functional ports, and only the sign-off sees it, since the
+       stages time the functional constraints.
+     - medium
+     - A shift-mode report of each saved stage, in a session that reads the
+       stage and writes nothing back, so the released DEFs stay.
+     - ``STAGE_shift.txt`` beside each stage of every layout (runs 25 and 26)
+     - closed: run 26; the flow reads the grade's shift path 55 ps slower
+       than the sign-off, as the README says
+   * - G3
+     - The stand-in's third run failed on an unknown ``verdict_data``, not on
+       the switch check, so it did not show what it was meant to.
+     - low
+     - The stand-in was removed with the fault it stood in for; the
+       sign-off's mutants measure the bench.
+     - the grade's sign-off ``mutants`` (run 25)
+     - closed: run 25

@@ -120,7 +120,8 @@ Ports
      - scan chain outputs
 
 A transfer on a valid/ready pair happens at a rising edge of ``clk`` at which
-both are high. The ready and valid outputs are low during the reset of their
+both are high. The data of a pair counts only at a transfer: while the valid
+signal is low it carries no meaning and may change. The ready and valid outputs are low during the reset of their
 domain, from the moment the reset pin falls.
 
 Descriptor
