@@ -91,10 +91,18 @@ g1200-same-abstract`` shows, so a chip that placed any earlier release
 takes it in the same place. Its cells, netlist, parasitics, timing views,
 constraints and clock tree are its own. Its views time the ports against
 833 ps, and the chip level must read them at that clock. The views of
-release 1.3 are those of its release run, run 24 of the run records, from a
-clean checkout of commit 0593fd9, for all four layouts; its routed DEFs
-equal those of runs 17, 19 and 23 byte for byte. The grade's sign-off is open on one
-run of the locked testbench (run 23), which the README lists.
+release 1.3 were those of its release run, run 24 of the run records, from
+a clean checkout of commit 0593fd9.
+
+Release 1.3.1 signs the grade off and changes no layout: its four routed
+DEFs equal those of runs 17, 19 and 23 byte for byte. Every layout's timing
+views changed, because they are now written with the router's joint inputs
+off (below), in 33 to 56 of each view's 934 tables, by up to 13.6 ps, in
+port setup and hold checks and the minimum period; no clock-to-output or
+clock-tree arc changed (run 26 lists each view). A chip level that read
+release 1.3's views reads them again. The views of release 1.3.1 are those
+of its release run, run 26 of the run records, from a clean checkout of
+commit 3ae082f, for all four layouts.
 
 Which layout to take, for each bin:
 
@@ -105,7 +113,7 @@ Which layout to take, for each bin:
      - Layout
      - Views
    * - 1.2 GHz, drop-red bit
-     - the grade (release 1.3)
+     - the grade (release 1.3, signed off in 1.3.1)
      - ``build/g1200/handoff``
    * - 1.06 GHz, drop-red bit, new floorplan work at the chip level
      - revision 2 in full (release 1.2); 200 hold buffers in place of
@@ -139,17 +147,18 @@ made from the functional constraints without their driving cells, because a
 driver on the clock port would be counted into every arc. The setup and hold
 checks of the input ports hold the block's derated paths, but the
 clock-to-output arcs carry no derate, so the chip level must apply its own 5%
-(0.95 early, 1.05 late) to them. With that derate, the views of the release
-run gave the slack of flat timing on the routed netlist within 0.56% of the
-clock period at SS, TT and FF (run 15). The largest gaps were on
-``verdict_ready``, where the view is pessimistic by 4.0 to 5.3 ps in setup,
-and on ``apb_psel``, pessimistic by 5.8 to 8.6 ps against the 10 ns period of
-``pclk``. Every other compared path was within 0.9 ps. Without the derate,
-the register-to-port paths read up to 31 ps more slack than flat timing at
-SS. Run 14 found the same on the layout of run 08 and traced the gap on
-``verdict_ready`` to one gate, to which the timer that writes the views gives
-8 ps more delay than the open timer does. ``make timing-views`` makes this
-comparison again on the current layout.
+(0.95 early, 1.05 late) to them. The router's timer, which writes the views,
+takes the inputs of a gate that carry one signal as switching together and
+adds a delay for it; the sign-off's timer and OpenSTA take them one by one,
+so the views are written with that model off. With the chip level's derate,
+the views of release 1.3.1 give the slack of flat timing on the routed
+netlist within 0.08% to 0.25% of the clock period at SS, TT and FF (run 26).
+Release 1.3's views, written with the joint inputs on, were pessimistic on
+``verdict_ready`` by 4.0 to 8.2 ps in setup (0.56% to 0.99% of the period;
+runs 15 and 23), which runs 14 and 25 traced to one ``AO33x2`` whose two
+inputs hang on one net. Without the derate, the register-to-port paths read
+up to 31 ps more slack than flat timing at SS. ``make timing-views`` makes
+this comparison again on the current layout.
 
 The model leaves out the exceptions given with ``-to``, which in ``func``
 mode are the exceptions between ``clk`` and ``pclk`` inside the block and the

@@ -38,13 +38,13 @@ meant to; the sign-off's mutants are the measure of the bench.
    :header-rows: 1
 
    * - Figure
-     - Revision 2 at 943 ps (runs 17 and 20)
+     - Revision 2 at 943 ps (runs 17, 20 and 26)
      - Grade at 833 ps (this run)
    * - lines
-     - 100%
+     - 100%, 516 of 516
      - 100%, 516 of 516
    * - branches
-     - 100%
+     - 100%, 208 of 208
      - 100%, 208 of 208
    * - mutants, default draw
      - 28 of 30 (93.3%)

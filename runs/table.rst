@@ -287,3 +287,25 @@ area without fill.
      - 16,525, 16,549, 15,645, 15,774
      - 2,601, 2,605, 2,533, 2,562
      - ``24_release_1_3.rst``
+   * - 25
+     - 7ccaecd (lock copied) to 7367f9a
+     - the grade's function checks at 833 ps with the corrected testbench, the mixed test at five phases, views with joint inputs off, shift reports by stage; no layout changed
+     - +24.4 (sign-off); shift -23.0 (flow), +32.4 (sign-off)
+     - 0
+     - +5.3 (sign-off, FF)
+     - 0
+     - 0
+     - 15,774
+     - 2,562
+     - ``25_corrected_testbench.rst``
+   * - 26
+     - 3ae082f
+     - release 1.3.1 from a clean checkout: all four layouts, ``make signoff RELEASE=1``; all four signed off
+     - +58.4, +58.5, +37.8, +24.4 (sign-off)
+     - 0
+     - +3.2, +3.4, +5.5, +5.3 (sign-off, FF)
+     - 0
+     - 0
+     - 16,525, 16,549, 15,645, 15,774
+     - 2,601, 2,605, 2,533, 2,562
+     - ``26_release_1_3_1.rst``
