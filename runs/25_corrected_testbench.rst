@@ -177,7 +177,10 @@ The stages time the flow's constraints, the functional ones with
 one-period bound of the APB inputs) was seen only at sign-off.
 ``flow/shift_report.tcl`` now reads each saved stage in a session of its
 own, on the stage's own wires, against the shift constraints, and writes
-nothing back; ``make place`` and ``make eco`` make these reports. On the
+nothing back; ``make place`` and ``make eco`` make these reports. A report
+whose session fails, or whose log lacks a corner's figures, fails the make
+and leaves no report file: a copy of the shift constraints that names a port
+the block does not have stopped the grade's placement report so. On the
 grade (SS; hold at FF):
 
 .. list-table::
