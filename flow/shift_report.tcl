@@ -1,14 +1,6 @@
-# Shift-mode timing of a saved stage. The stages time and repair the flow's constraints, which are
-# the functional ones with scan_en free, so a path that only the shift constraints bound (the
-# functional ports' one-period bound, the scan ports) is otherwise first seen at sign-off. This
-# session reads the stage's database, times it on the stage's own wires against the shift
-# constraints, and writes nothing back, so the layout is unchanged.
-#   SHIFT_DB          the stage's database
-#   SHIFT_STAGE       its name in the report lines
-#   SHIFT_WIRES       placement (estimated wires), global_routing (estimated on the global routes,
-#                     which this session routes again from the saved database) or a SPEF file
-#   SHIFT_TREE        1 once the clock tree is built, so that clocks are propagated
-#   SHIFT_SDC         the shift constraints
+# The stages repair only the functional constraints, with scan_en free, so a path that only the
+# shift constraints bound would first show at sign-off. This session times a saved stage against
+# them and writes nothing back.
 set flow_dir [file dirname [file normalize [info script]]]
 set load_db $::env(SHIFT_DB)
 source $flow_dir/backend_setup.tcl
