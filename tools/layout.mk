@@ -17,14 +17,14 @@ LAYOUT_CELL_LEFS = $(foreach vt,L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)
 LAYOUT_ENV = PLATFORM_DIR=$(LAYOUT_PLATFORM) THREADS=$(LAYOUT_THREADS) \
 	TECH_LEF=$(abspath $(LAYOUT_TECH_LEF)) NETLIST=$(abspath $(LAYOUT_NETLIST)) SDC=$(abspath $(LAYOUT_SDC)) \
 	RESULTS_DIR=$(abspath $(LAYOUT_DIR)) \
-	$(foreach setting,SCAN_REORDER GATE_GRID TREE_NO_TIMING HOLD_DELAY_CELLS,$(if $(filter 1,$($(setting))),$(setting)=1))
+	$(foreach setting,SCAN_REORDER GATE_GRID TREE_NO_TIMING HOLD_DELAY_CELLS SPARE_CELLS,$(if $(filter 1,$($(setting))),$(setting)=1))
 
 LAYOUT_SDC_FILES = $(sort $(LAYOUT_SDC) $(wildcard $(CONSTRAINTS_DIR)/*.sdc))
 
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) $(LAYOUT_TECH_LEF) tools/layout.mk tools/layout_stage.tcl \
 	$(addprefix flow/,setup.tcl floorplan.tcl macros.tcl pins.tcl scan_swap.tcl pdn.tcl) $(wildcard flow/outline.tcl)
 PLACE_INPUTS = $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_SDC_FILES) tools/layout.mk tools/layout_stage.tcl \
-	$(addprefix flow/,setup.tcl place.tcl scan_stitch.tcl scan_procs.tcl)
+	$(addprefix flow/,setup.tcl place.tcl scan_stitch.tcl scan_procs.tcl) $(if $(filter 1,$(SPARE_CELLS)),flow/spares.tcl)
 
 .PHONY: floorplan place layout-picture check-floorplan freeze-outline layout-force
 
