@@ -9,10 +9,25 @@ set density 0.55
 global_placement -density $density
 source $flow_dir/scan_stitch.tcl
 
+# Spares are placed after the first placement and held there while the timing-driven placement
+# runs: made after it, they push aside cells that repair does not see again in shift mode.
+if {[info exists ::env(SPARE_CELLS)]} {
+    source $flow_dir/spares.tcl
+}
+
 # constraints once the scan ports have paths
 read_sdc $::env(SDC)
 
 global_placement -timing_driven -density $density
+if {[info exists ::env(SPARE_CELLS)]} {
+    foreach inst $spare_cells {
+        $inst setPlacementStatus PLACED
+    }
+    foreach {spare tie} $opposite_ties {
+        lassign [$tie getLocation] x y
+        $spare setLocation [expr {$x + round(0.6 * $dbu)}] $y
+    }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -30,15 +30,17 @@ def main():
     args = parser.parse_args()
 
     counts = collections.Counter()
+    spares = collections.Counter()
     unknown = set()
-    for _, master in components(args.def_file.read_text()):
+    for name, master in components(args.def_file.read_text()):
         if PHYSICAL.match(master) or master.startswith("fakeram"):
             continue
         flavour = FLAVOUR.search(master)
         if not flavour:
             unknown.add(master)
             continue
-        counts[NAMES[flavour.group(1)]] += 1
+        # spare cells are counted apart from the function's
+        (spares if name.startswith("spare_") else counts)[NAMES[flavour.group(1)]] += 1
     if unknown:
         raise SystemExit(f"vt_share: masters of no known flavour: {', '.join(sorted(unknown))}")
 
@@ -49,6 +51,10 @@ def main():
     for name in sorted(counts):
         print(f"{name:5} {counts[name]:7d} {100.0 * counts[name] / total:6.2f} %")
     print(f"cells {total}, SLVT share {share:.2f} % (at most {args.limit:g} %)")
+    if spares:
+        spare_total = sum(spares.values())
+        print(f"spare cells {spare_total}, SLVT share {100.0 * spares['SLVT'] / spare_total:.2f} %; "
+              f"with the function's, SLVT share {100.0 * (counts['SLVT'] + spares['SLVT']) / (total + spare_total):.2f} %")
     if share > args.limit:
         print("FAIL: SLVT share over the limit")
         return 1
