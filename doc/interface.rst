@@ -388,6 +388,27 @@ bit, so the Ordering section applies to it unchanged: a profile write in slot
 with bit 9 clear in every profile behaves exactly as revision 1. Meter colors
 are green, yellow and red only, so "red" is color code 2.
 
+Revision 3
+~~~~~~~~~~
+
+Revision 3 (``ID`` bits 7:0 read 3) adds the profile's yellow-pass bit (bit
+10). When the profile read for a descriptor has bit 10 set and the meter
+colors an EF descriptor yellow, the descriptor is not dropped. A red EF
+descriptor is still dropped, and bit 9 keeps its meaning. So the drop bit of
+revision 3 is::
+
+    drop = (PHB is EF and color is red)
+           or (PHB is EF and color is yellow and not bit 10)
+           or (bit 9 and color is red)
+
+Bit 10 changes nothing else: the new DSCP, PHB, color, tokens and counters
+are those of revision 2. A yellow EF descriptor that is not dropped takes its
+peak tokens and is counted as non-green, as every yellow descriptor is. Bit 10
+comes from the same profile read as bit 9, so the Ordering section applies to
+it unchanged. In revisions 1 and 2 bit 10 is stored and read back and has no
+effect, and revision 3 with bit 10 clear in every profile behaves exactly as
+revision 2, except for ``ID``.
+
 New DSCP and rewrite
 --------------------
 
@@ -429,6 +450,9 @@ Profile (512 words of 32 bits, index: subscriber):
    * - 9
      - drop red (revision 2): a descriptor that the meter colors red is
        dropped, whatever its PHB. Stored only in revision 1.
+   * - 10
+     - yellow pass (revision 3): an EF descriptor that the meter colors
+       yellow is not dropped. Stored only in revisions 1 and 2.
 
 Template (64 words of 512 bits in two tables of 256 bits, index: template
 number). The low table holds rules 0 to 3 and the high table rules 4 to 7.
@@ -546,7 +570,7 @@ read as zero and ignore writes.
      - read
      - ``0x5443`` in bits 31:16, ``RULES_PER_TEMPLATE`` in bits 15:8, the
        revision in bits 7:0: 1 in release 1.0, 2 in revision 2 (releases
-       1.1 and 1.2, and the 1.2 GHz grade of release 1.3)
+       1.1 and 1.2, and the 1.2 GHz grade of release 1.3), 3 in revision 3
    * - 0x004
      - ``STATUS``
      - read
