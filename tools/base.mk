@@ -80,3 +80,45 @@ base-same-abstract: $(BASE_DIR)/handoff/tcb.lef $(HANDOFF_DIR)/tcb.lef $(BASE_FI
 base-picture: base-layout
 	$(BASE_MAKE) $(BASE_FINAL).png
 	cp $(BASE_FINAL).png doc/layout_spare_base.png
+
+# the base's netlist against revision 2's RTL: the revision bits on tie cells change no function
+G1200_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(G1200_SRC)/design.json 2>/dev/null)
+
+.PHONY: base-eqcheck-rev2 base-model-check base-spares base-spares-faults base-tie-cell-drc
+
+base-eqcheck-rev2: base-synth g1200-source
+	@echo "tools/eqcheck/prove.py on $(BASE_SYNTH)/tcb.v against revision 2's RTL, job in $(BASE_DIR)/eqcheck_rev2"
+	python3 tools/eqcheck/prove.py --netlist $(BASE_SYNTH)/tcb.v --work $(BASE_DIR)/eqcheck_rev2 \
+		--threads $(SYNTH_THREADS) --libs $(SYNTH_LIBS) --rtl $(G1200_RTL)
+
+base-model-check: base-source
+	python3 $(BASE_SRC)/model/cases.py --out $(BASE_DIR)/model-cases
+	for f in $(BASE_DIR)/model-cases/*.hex; do tail -n +2 $$f | cmp -s - <(tail -n +2 $(BASE_SRC)/tests/cases/$$(basename $$f)) \
+		|| { echo "$$(basename $$f) differs from the patched model"; exit 1; }; done
+	python3 $(BASE_SRC)/model/test_model.py
+	! python3 $(BASE_SRC)/model/test_model.py --wrong > /dev/null 2>&1
+
+# the spare plan of flow/spares.tcl in the final layout; the grade's layout, which has no spares,
+# must fail it
+BASE_SPARE_REACH = 50
+BASE_SPARE_CHECK = python3 flow/spare_check.py $(addprefix --lef ,$(G1200_LEFS)) --max-distance $(BASE_SPARE_REACH)
+
+base-spares: $(BASE_FINAL).def flow/spare_check.py flow/spares.tcl
+	@mkdir -p $(BASE_DIR)/checks
+	$(BASE_SPARE_CHECK) $< > $(BASE_DIR)/checks/spares.txt || { cat $(BASE_DIR)/checks/spares.txt; exit 1; }
+	@cat $(BASE_DIR)/checks/spares.txt
+
+base-spares-faults: build/g1200/layout/7_eco.def flow/spare_check.py flow/spares.tcl
+	@mkdir -p $(BASE_DIR)/checks
+	@if $(BASE_SPARE_CHECK) $< > $(BASE_DIR)/checks/spares_fault.txt; then \
+		echo "base-spares-faults: a layout without spares passed the plan"; exit 1; fi
+	@grep -q "^FAIL: 0 spare clusters" $(BASE_DIR)/checks/spares_fault.txt \
+		|| { cat $(BASE_DIR)/checks/spares_fault.txt; echo "base-spares-faults: failed for another reason"; exit 1; }
+	@grep "^FAIL" $(BASE_DIR)/checks/spares_fault.txt | head -n 3
+	@echo "base-spares-faults: a layout without spares fails the plan"
+
+base-tie-cell-drc: $(BASE_FINAL).gds flow/tie_cell_drc.py
+	$(KLAYOUT_PYTHON) flow/tie_cell_drc.py $< --deck $(BACKEND_PLATFORM)/drc/asap7.lydrc \
+		--cells $(BACKEND_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds --work $(BASE_DIR)/tie_cell_drc > $(BASE_DIR)/tie_cell_drc.txt \
+		|| { cat $(BASE_DIR)/tie_cell_drc.txt; exit 1; }
+	@cat $(BASE_DIR)/tie_cell_drc.txt

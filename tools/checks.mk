@@ -89,7 +89,7 @@ $(CHECKS_DIR)/scan/fault_%.found: scan-chains $(CHECKS_CELLS)
 	@touch $@
 
 # four-state reset
-RESET_MODELS = $(CHECKS_MACRO_MODELS) $(sort $(wildcard tb/cells/*.sv))
+RESET_MODELS = $(CHECKS_MACRO_MODELS) $(sort $(wildcard tb/cells/*.sv tests/cells/*.sv))
 
 reset-xcheck:
 	$(call checks_simulate,$(CHECKS_DIR)/reset/rtl,tcb_reset_tb,$(CHECKS_RTL) $(RESET_MODELS) tb/scan/tcb_reset_tb.sv,,reset check)
