@@ -3,16 +3,18 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second reading of the plan added
-findings S1 to S4, a reading of the signed-off layout before hand-off
-added C1 to C6, the drop-red change of revision 2 added D1, the reading
-of release 1.1 added E1 to E3, the reading of release 1.2 and the
-1.2 GHz grade added F1 to F4, and the reading of release 1.3 added G1 to
-G3. Each row gives the failing case, its severity, the fix
-that the specification carries, and the test or run that covers it. A row
-stays open until that test or run exists and passes. The status column names
-the run that last showed it. The bench runs are named as in the design
-description (``test=workload`` and so on), and the directed cases of the
-reference model run as ``test=case`` with the named case file.
+findings S1 to S4, a reading of the signed-off layout before hand-off added
+C1 to C6, the drop-red change of revision 2 added D1, the reading of release
+1.1 added E1 to E3, the reading of release 1.2 and the 1.2 GHz grade added
+F1 to F4, the reading of release 1.3 added G1 to G3, and the reading of
+release 1.4, the spare-cell base and its metal-only revision 3, added H1 to
+H8. Each row gives the failing case, its severity, the fix that the
+specification carries, and the test or run that covers it. Rows H1 to H8
+give the fix that is proposed, since the specification does not carry it
+yet. A row stays open until that test or run exists and passes. The status
+column names the run that last showed it. The bench runs are named as in the
+design description (``test=workload`` and so on), and the directed cases of
+the reference model run as ``test=case`` with the named case file.
 
 .. list-table::
    :header-rows: 1
@@ -320,3 +322,157 @@ reference model run as ``test=case`` with the named case file.
        sign-off's mutants measure the bench.
      - the grade's sign-off ``mutants`` (run 25)
      - closed: run 25
+   * - H1
+     - No spare cluster lies west of x = 90.6 um or east of x = 178.9 um,
+       because the tile shares are counted on the first, untimed placement. In
+       the final base the south-west and south-east tiles hold 3.1% and 2.4%
+       of the cells, over the 1.5% rule, and the 292 registers of the two
+       gather channels stand 48 to 78 um from the nearest spare flop. The 45
+       um bound covers the classifier, transit and verdict only.
+       ``u_buckets.u_gather_east.bank_select[1]`` at (223.7, 24.0) um is 100.5
+       um (Manhattan) from the nearest spare gate, in ``spare_c12``, and has
+       67.3 ps of setup slack at SS (OpenSTA on ``7_eco`` with its SPEF). One
+       spare gate on that path adds two such legs of M2 to M4 wire, about 17
+       fF each, on an x1 drive of about 5 ps/fF at SS, some 200 ps in all. The
+       bank select, which the specification counts among the deepest paths,
+       therefore takes no metal-only fix.
+     - medium
+     - Each gather channel's placement region and the input-stage rows get a
+       cluster of their own whatever their share. The spare check bounds the
+       distance from every register, gather channels and input stage included,
+       to a spare flop and to a spare gate of each type.
+     - open. ``make base-spares`` with the gather and input registers in its
+       list would cover it.
+     - open
+   * - H2
+     - At FF the base's spare flops are clocked at 172.5 ps (``spare_c14``)
+       and 174.2 ps (``spare_c02``, ``spare_c16``) in the west of the middle
+       third, and at 195.0 to 197.7 ps in ``spare_c05`` to ``spare_c13``
+       further east, where a bit carried east is captured. In revision 3's
+       layout the hop from ``spare_c04_dff_0`` through ``spare_c02_inv_1`` to
+       ``spare_c02_dff_1`` takes 33.3 ps of clock-to-QN and 8.2 ps of
+       inverter, and meets hold by 16.2 ps between leaves about 8 ps apart.
+       The same hop from a ``spare_c02`` flop (clock 161.1 ps early) to a
+       ``spare_c07`` flop (210.2 ps late), with 8 ps of uncertainty and 11.4
+       ps of hold, is 0.7 ps short even if the two leaves shared their whole
+       path, and about 17 ps short where they share 100 ps of trunk. Nothing
+       in the metal-only flow finds or mends it. ``flow/eco_spare.tcl`` prints
+       the slack and ends as a pass at any value, ``flow/spare_map.py`` maps
+       no delay cell, and ``HOLD_DELAY_CELLS`` in ``tools/rev3.mk`` reaches no
+       repair in that stage.
+     - high
+     - ``spare_map.py`` reads the base's clock arrivals at FF, prefers flops
+       whose leaves lie within 10 ps of the registers they exchange data with,
+       and puts a cluster's ``HB1xp67`` on every new hop whose hold slack on
+       those arrivals is under the grade's 3.2 ps. The stage fails on a
+       negative setup or hold slack at any corner.
+     - open. The FF hold of every new register-to-register hop, listed in the
+       revision's run record, would cover it.
+     - open
+   * - H3
+     - The plan does not say whether a later revision starts from the base or
+       from revision 3's database, and the scripts serve only the base. On
+       revision 3's database ``flow/spare_map.py layout`` stops, since it
+       reads each revision tie's net with a pattern that the revised netlist's
+       ``u_host.u_apb.g_revision[0].u_bit.low.u_tie ()`` does not match. Were
+       that read mended, bit 0 would be judged by that ``TIELOx1`` and not by
+       the ``TIEHIx1`` of ``spare_id_0``, which now drives ``_09120_``, so a
+       revision 4 would leave the bit high and read 5 in ``ID``. The 17 spares
+       that revision 3 wired up keep their names and are listed as free again,
+       so ``spare_c01_dff_0`` could be handed out twice.
+     - low
+     - The specification says that each revision is made on the database of
+       the one before. ``spare_map.py`` judges each revision bit by the tie
+       that drives its net, and counts a spare as free only while its inputs
+       are on its cluster's tie net and its outputs are open, as
+       ``flow/spare_check.py`` counts them.
+     - open. A mapping of ``ID`` 4 on revision 3's database would cover it.
+     - open
+   * - H4
+     - Every spare flop is clocked from the free ``clk`` tree, so no metal-
+       only change can add a register on ``pclk`` (the 572 flops of the APB
+       side) or behind a clock gate. ``flow/spare_map.py`` drops each patch
+       register's clock pin without comparing it with the new netlist's clock,
+       so such a register would go onto a ``clk`` leaf without a message, as a
+       new crossing into ``pclk`` or as a register that loads in every cycle.
+       ``tools/rev3.mk`` has no clock report, although the router moves
+       neighbouring wires around a patch and the tree's wires on M4 are not
+       among the held layers.
+     - medium
+     - ``spare_map.py`` stops when a patch register's clock in the new netlist
+       is not ``clk``. Two clusters near the APB engine hold one ``pclk``
+       spare flop each, and a revision's RTL keeps every new ``clk`` register
+       on the free clock with an enable, as revision 3 does. Revision 3 gets
+       the clock report of the other layouts.
+     - open. ``make clock-report`` on revision 3's layout would cover the
+       tree.
+     - open
+   * - H5
+     - The six registers of bit 10 are ``DFFHQNx1`` spares outside the chains,
+       as are the base's 36 spare flops, while the interface's Test mode
+       section puts every flip-flop but the reset synchronizers' in the eight
+       chains and the requirements ask for full scan. Through
+       ``eco_ef_yellow__07238_``, which took the loads of ``_07330_``, the
+       bit-10 flops reach the 17 end points of the drop bit, ``word[31]`` of
+       all 16 verdict FIFO entries among them. In a capture cycle these take a
+       value that no pattern sets, so faults of revision 2's drop and color
+       logic that scan observed there are lost unless the patterns keep yellow
+       EF descriptors out. ``flow/scan_chains.py`` counts only ``SDF`` flops
+       and passes both layouts. The specification's answer, that the testbench
+       covers the new flops, concerns design errors and not manufacturing
+       faults.
+     - high
+     - The base's spare flops are ``SDFHx1`` scan flops with D tied low,
+       stitched by location into the ``clk`` chains (508 or 509 flops a
+       chain), so a patch rewires only D and QN and every new register stays
+       in a chain. The interface and the integration notes give the new
+       lengths, and the chain check fails on any flop outside a chain but the
+       four synchronizer flops.
+     - open. The scan shift check on revision 3's netlist, with the spare
+       flops in its chain table, would cover it.
+     - open
+   * - H6
+     - The specification holds "M5 to M7 and the vias above M4" and counts as
+       changed "the masks of M1 to M4 and the vias below M5". In the seven-
+       layer LEF the cut V4 joins M4 and M5, so it falls in both lists, and V0
+       is a cut below M1 inside the cells, a base layer that the second list
+       counts as changed. Revision 3's wires use ``VIA12``, ``VIA23`` and
+       ``VIA34`` only (``8_ef_yellow.def``), so the change is V1, M2, V2, M3,
+       V3 and M4, and M1 only where a ``VIA12`` enclosure leaves a pin. The
+       comment in ``signoff/tcb_rev3.toml`` repeats the wording, although its
+       ``layers`` hold V4.
+     - low
+     - The specification and that comment name V1, M2, V2, M3, V3 and M4 as
+       the changed masks, and M1 where a via enclosure leaves a pin shape.
+       Every other layer, V0 and V4 included, is held.
+     - open. Sign-off ``frozen`` in ``signoff/tcb_rev3.toml`` would cover the
+       held layers once it runs.
+     - open
+   * - H7
+     - ``make signoff`` (``scripts/signoff.sh``) builds and judges releases
+       1.0 to 1.3 only. Neither ``signoff/tcb_spare_base.toml`` nor
+       ``signoff/tcb_rev3.toml`` runs in it, nor do the base's own checks
+       (``base-spares``, ``base-scan-shift``, ``base-clock-report``, ``base-
+       hold-buffers``), so release 1.4 has no sign-off from a clean checkout,
+       although ``make signoff`` must rebuild every level, ECOs included. The
+       figures in ``build/rev3`` (18.4 ps of setup at SS and 1.1 ps of hold at
+       FF in ``8_ef_yellow.log``) come from a base whose ``7_eco.def`` has
+       since been rebuilt.
+     - high
+     - ``scripts/signoff.sh`` builds the base and revision 3 to GDS after the
+       grade, and runs both configurations and their checks, revision 3 on the
+       base that its patch was mapped from.
+     - open. A release run with both configurations at SIGNOFF PASS would
+       cover it.
+     - open
+   * - H8
+     - The base is to leave 15 ps of setup at SS on every path for the wire
+       that a patch adds, but ``signoff/tcb_spare_base.toml`` bounds only hold
+       (3.2 ps), and the last repair aims at 5 ps (``flow/eco.tcl``). A base
+       that closed at 6 ps would pass. The present base reads 19.8 ps in the
+       flow and 23.5 ps in OpenSTA, so the margin holds by chance.
+     - low
+     - A goal of at least 15 ps on the functional setup slack at SS in the
+       base's configuration, and the base's last repair aimed at 15 ps.
+     - open. Sign-off ``goals`` on the base would cover it.
+     - open

@@ -759,3 +759,115 @@ The grade is laid out in full with revision 2's four flow settings,
 including the tree balanced without timing, which holds the SRAM clock lead
 at FF where a timed tree does not. Its hold buffers are held to 100 on scan
 inputs and 330 in all, and its hold slack at FF to 3.2 ps.
+
+Spare-cell base
+---------------
+
+A function change found after tape-out reaches silicon as a metal-only ECO:
+every base layer stays as it is, and the change is wired from spare cells
+that the base already holds. Release 1.4 lays the 1.2 GHz grade out again
+with such spares and with a metal-programmable revision number. This
+layout, the spare-cell base, has revision 2's function, the grade's
+constraints at 833 ps, release 1.0's outline, macro places, pins and pin
+order, and the grade's four flow settings.
+
+The likely changes of this slice follow its data flow. A new profile or
+table bit is read with the profile in the classifier, registered beside the
+color-blind and drop-red bits, carried east with the handle through the
+transit stages and combined at the verdict's drop, DSCP or color logic.
+Carrying a bit takes one flop per stage and, since the transit stages are
+clock-gated and a spare flop is not, a hold multiplexer per gated stage,
+which is an AO22 and an inverter. Combining it takes two-input NAND, NOR,
+AND and OR gates, AOI and OAI terms and an XOR for comparisons and parity.
+A buffer can drive a far load, and a delay cell mends hold on a new path.
+Each cluster therefore holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Type
+   * - 2
+     - ``SDFHx1`` scan flip-flop
+   * - 2 each
+     - ``INVx1``, ``NAND2x1``, ``NOR2x1``
+   * - 1 each
+     - ``BUFx2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``,
+       ``AO22x1``, ``XOR2x1``, ``AND2x2``, ``OR2x2``, ``HB1xp67`` (delay)
+
+All spares are LVT at the smallest drive that the flow allows, so that they
+add the least leakage. The grade's layout holds 15,774 cells, and 2% of that
+is 315, so the base holds 18 clusters of 18 spares, 324 cells, with a tie
+cell for each cluster.
+
+Clusters are placed after the first global placement, ahead of the scan
+stitch, and are held in place while the timing-driven placement runs. The
+core is cut into 6 by 4 tiles. Each tile that holds at least 1.5% of the
+logic cells gets one cluster, and the rest of the first 12 clusters go to
+the tiles with the most logic. Within a tile a cluster stands on the logic
+cell nearest to the centre of its share of the tile's cells, so no cluster
+lands on a macro or in a halo. Most clusters therefore sit in the central
+column, where the classifier, transit stages, meter logic and verdict lie.
+The last six clusters go one by one to the register farthest from any
+cluster, which brings spares into the macro channels, to the meter gather
+registers, and to the ends of the data path. Every register is then at most
+50 um from a spare flop.
+
+Each cluster's inputs are tied low through a ``TIELOx1`` of its own, which
+feeds nothing else, so a patch never takes a tie from live logic. Outputs
+are left open. The gates and ties are under dont_touch, so no repair sizes
+or removes them. The flops are left free, with the clock pin on ``clk``, so
+the clock tree balances them as sinks of the free-running tree and a patch
+changes no tree. They are scan flops (``SDFHx1``), which the stitch puts
+into the ``clk`` chains like any other flop, so the ``clk`` chains hold 508
+or 509 flops, and a register that a revision builds from a spare flop is
+scanned. Its output stays the link to the next scan input of its chain, and
+the revision's loads join that net.
+
+The revision number in ``ID`` bits 7:0 comes from eight tie cells, one a
+bit, each behind a wrapper (``tcb_id_bit``) under dont_touch, so synthesis
+keeps the bit as a net. The opposite tie of each is placed beside it, within
+2 um, with its output open. A new revision number moves each changed bit's
+net from its tie to the opposite one, in metal. Every ``TIEHIx1`` and
+``TIELOx1`` of the kit carries four LIG.LISD.S.7 markers of the kit's rule
+deck (run 23), so the base's 34 tie cells beyond the function's own
+account for 136 such markers, which the release record counts.
+
+A metal-only change can add no buffer, only spares and wire. The base
+therefore leaves 15 ps of setup at SS in functional mode on every path, and
+the grade's 3.2 ps of hold at FF, so that the wire that a change adds to
+existing nets does not break them, and a new path that misses hold takes a
+cluster's delay cell.
+
+Revision 3, metal-only
+----------------------
+
+Revision 3 adds the profile's yellow-pass bit (bit 10, *Interface*, section
+Revision 3) and reads 3 in ``ID`` bits 7:0. It is made on the spare-cell
+base's routed database in metal and vias only.
+
+Bit 10 follows bit 9 through the pipeline: the profile register in cycle 2,
+the stage-3 register, the class register, and the transit stages that load
+at the ends of cycles 6, 8 and 10. Since these six registers must be spare
+flops on the free clock, the RTL writes the gated ones with the enable of
+the clock gate beside them (``valid_2`` and the stage valids), which loads
+the same values in the same cycles. In cycle 12 the verdict clears the drop
+bit of a yellow EF descriptor when the bit is set. The latency stays at 13
+cycles.
+
+The ECO stage synthesizes revision 3, compares the netlist with the base's
+routed one, in which the changed revision bits already stand on their
+opposite ties and the spares are left out, and takes the functional patch:
+the new registers and the gates that drive them and the drop bit. The
+patch's gates are synthesized again onto the spare gates' types alone, and
+each gate and register is given the nearest free spare of its type to the
+nets that it reads and drives. Bit 0 of ``ID`` moves from its ``TIELOx1`` to
+the ``TIEHIx1`` beside it. No cell is added, removed, moved or resized, and
+no fill changes. Only nets whose pins change are routed again, on M2 to M4,
+and wiring that such a net holds on M5 and above is kept. The base layers
+(up to V0 and the cells' M1) stay as they are, and so do M5 to M7 with the
+vias V4 to V6, so the change costs only the masks of M1 to M4 and the vias
+V1 to V3.
+
+The six registers of bit 10 are spare scan flops and stay in their chains,
+so scan shift loads and observes them as it does every other flop.

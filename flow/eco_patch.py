@@ -12,6 +12,7 @@ equivalence check proves the patched layout against the new netlist.
 import argparse
 import collections
 import gzip
+import json
 import random
 import re
 import sys
@@ -413,6 +414,7 @@ def main():
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--tcl", required=True, help="the patch, as Tcl lists for the layout stage")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--json", help="the patch also as JSON, for spare-cell mapping")
     args = parser.parse_args()
 
     layout = Netlist(args.layout)
@@ -849,6 +851,34 @@ def main():
     lines.append("}")
     with open(args.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    if args.json:
+        def pin_map(inst):
+            pins = {}
+            for pin, net in sorted(inst.pins.items()):
+                if net is None:
+                    continue
+                if pin in library[inst.master].outputs or net in new_nets:
+                    pins[pin] = ["new", net]
+                elif constant(net) is not None:
+                    pins[pin] = ["tie", net]
+                else:
+                    pins[pin] = ["layout", reused.get(net, net)]
+            return pins
+        patch = {
+            "gates": [{"name": name, "master": new_gates[name].master, "pins": pin_map(new_gates[name])}
+                      for name in sorted(new_gates)],
+            "mending": len(patch_gates),
+            "registers": [{"name": name, "master": new.instances[name].master, "pins": pin_map(new.instances[name])}
+                          for name in added_registers],
+            "substituted": [[net, "new" if candidate in new_nets else "layout",
+                             candidate if candidate in new_nets else reused.get(candidate, candidate)]
+                            for net, candidate in sorted(substitutions.items())],
+            "rewired": [key for key in changed],
+            "functions": {master: library[master].outputs for master in
+                          {i.master for i in new_gates.values()} | {new.instances[n].master for n in added_registers}},
+        }
+        with open(args.json, "w") as handle:
+            json.dump(patch, handle, indent=1)
 
     # report
     masters_added = collections.Counter(inst.master for inst in new_gates.values())

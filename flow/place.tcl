@@ -7,13 +7,14 @@ set density 0.55
 
 # a first placement orders the chains
 global_placement -density $density
-source $flow_dir/scan_stitch.tcl
 
-# Spares are placed after the first placement and held there while the timing-driven placement
-# runs: made after it, they push aside cells that repair does not see again in shift mode.
+# Spares are placed after the first placement, ahead of the stitch, and held there while the
+# timing-driven placement runs: made after it, they push aside cells that repair does not see
+# again in shift mode.
 if {[info exists ::env(SPARE_CELLS)]} {
     source $flow_dir/spares.tcl
 }
+source $flow_dir/scan_stitch.tcl
 
 # constraints once the scan ports have paths
 read_sdc $::env(SDC)

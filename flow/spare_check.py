@@ -30,7 +30,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--plan", default="flow/spares.tcl")
     parser.add_argument("--max-distance", type=float, required=True,
-                        help="largest distance in um from a pipeline register to the nearest spare flop")
+                        help="largest distance in um from any register to the nearest spare flop")
     parser.add_argument("--pipeline", nargs="+", default=["u_classifier.", "u_transit.", "u_verdict."],
                         help="name prefixes of the classifier-to-verdict registers")
     parser.add_argument("--used", action="store_true", help="spares may be wired up (a metal-only revision)")
@@ -71,6 +71,13 @@ def main():
         if cluster not in ties or ties[cluster].master != "TIELOx1_ASAP7_75t_L":
             failures.append(f"cluster {cluster:02d} has no tie cell of its own")
 
+    # a free spare flop's output drives only the next scan input of its chain, through the hold and
+    # slew buffers that layout put there
+    def scan_link(name, net):
+        return all(pin == "SI" or (component == name and pin == "QN") or component == "PIN"
+                   or design.components[component].master.startswith(("BUF", "HB"))
+                   for component, pin in pins_of.get(net, []))
+
     # inputs on the cluster's tie and outputs open, unless a revision wired them up
     used = collections.Counter()
     free = collections.Counter()
@@ -81,14 +88,15 @@ def main():
         tied = open_outputs = True
         for pin, direction in macro.pins.items():
             net = net_of.get((name, pin))
-            if direction == "INPUT" and pin != "CLK" and net != tie_net:
+            if direction["direction"] == "INPUT" and pin not in ("CLK", "SE", "SI") and net != tie_net:
                 tied = False
-            if direction == "OUTPUT" and net is not None:
+            if direction["direction"] == "OUTPUT" and net is not None and not scan_link(name, net):
                 open_outputs = False
-        if component.master.startswith("DFF"):
-            clock = net_of.get((name, "CLK"))
-            if clock is None:
+        if component.master.startswith("SDF"):
+            if net_of.get((name, "CLK")) is None:
                 failures.append(f"spare flop {name} has no clock")
+            if net_of.get((name, "SE")) is None or net_of.get((name, "SI")) is None:
+                failures.append(f"spare flop {name} is in no scan chain")
         if tied and open_outputs:
             free[component.master] += 1
         elif args.used:
@@ -118,21 +126,22 @@ def main():
             failures.append(f"revision bit {bit}: the opposite tie stands {distance:.1f} um away")
 
     # reach of the spare flops from the classifier-to-verdict registers
-    flops = [(c.x / units, c.y / units) for n, c in spares.items() if c.master.startswith("DFF")]
+    flops = [(c.x / units, c.y / units) for n, c in spares.items() if c.master.startswith("SDF")]
     worst = (0.0, "")
+    farthest = (0.0, "")
     for name, component in design.components.items():
-        if name in spares or not name.startswith(tuple(args.pipeline)):
-            continue
-        if not re.match(r"^(SDF|DFF)", component.master) or not flops:
+        if name in spares or not re.match(r"^(SDF|DFF)", component.master) or not flops:
             continue
         x, y = component.x / units, component.y / units
         distance = min(math.hypot(x - fx, y - fy) for fx, fy in flops)
-        if distance > worst[0]:
+        if distance > farthest[0]:
+            farthest = (distance, name)
+        if name.startswith(tuple(args.pipeline)) and distance > worst[0]:
             worst = (distance, name)
     if not flops:
         failures.append("no spare flop")
-    elif worst[0] > args.max_distance:
-        failures.append(f"register {worst[1]} is {worst[0]:.1f} um from the nearest spare flop")
+    elif farthest[0] > args.max_distance:
+        failures.append(f"register {farthest[1]} is {farthest[0]:.1f} um from the nearest spare flop")
 
     # spares counted apart from the function's cells
     area = collections.Counter()
@@ -151,7 +160,8 @@ def main():
     print(f"function cells {count['function']}, {area['function']:.1f} um2; "
           f"spare cells {count['spare']}, {area['spare']:.1f} um2 ({100.0 * count['spare'] / count['function']:.2f} % "
           f"of the function's cells); die {die:.0f} um2")
-    print(f"largest distance from a pipeline register to a spare flop {worst[0]:.1f} um ({worst[1]}), "
+    print(f"largest distance from a classifier-to-verdict register to a spare flop {worst[0]:.1f} um ({worst[1]})")
+    print(f"largest distance from any register to a spare flop {farthest[0]:.1f} um ({farthest[1]}), "
           f"bound {args.max_distance:g} um")
     print("free spares: " + ", ".join(f"{m} {n}" for m, n in sorted(free.items())))
     if args.used:

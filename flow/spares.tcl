@@ -1,8 +1,8 @@
 # spare cells: clusters where the logic is, placed after global placement
 set spare_clusters 18
-set reach_clusters 4
+set reach_clusters 6
 set spare_mix {
-    dff DFFHQNx1_ASAP7_75t_L 2
+    dff SDFHx1_ASAP7_75t_L 2
     inv INVx1_ASAP7_75t_L 2
     buf BUFx2_ASAP7_75t_L 1
     nand NAND2x1_ASAP7_75t_L 2
@@ -27,15 +27,15 @@ set core_y0 [$core yMin]
 set tile_w [expr {double([$core dx]) / $tiles_x}]
 set tile_h [expr {double([$core dy]) / $tiles_y}]
 
-# logic cells by tile, and the classifier-to-verdict registers
+# logic cells by tile, and the registers
 set tile_cells {}
-set pipeline {}
+set registers {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} continue
     lassign [$inst getLocation] x y
-    if {[regexp {^u_(classifier|transit|verdict)\.} [$inst getName]] && [$master isSequential]} {
-        lappend pipeline [list $x $y]
+    if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
+        lappend registers [list $x $y]
     }
     set column [expr {min($tiles_x - 1, int(($x - $core_x0) / $tile_w))}]
     set row [expr {min($tiles_y - 1, int(($y - $core_y0) / $tile_h))}]
@@ -101,11 +101,11 @@ foreach tile [lsort -dictionary [dict keys $shares]] {
     }
 }
 
-# The last clusters go, one by one, to the pipeline register farthest from any cluster, so that
-# a revision of the data path finds spare flops near every stage.
+# The last clusters go, one by one, to the register farthest from any cluster, so that the
+# macro channels and the ends of the data path find spares too.
 for {set index 0} {$index < $reach_clusters} {incr index} {
     set farthest {}
-    foreach register $pipeline {
+    foreach register $registers {
         lassign $register x y
         set nearest {}
         foreach centre $centres {
@@ -121,8 +121,11 @@ for {set index 0} {$index < $reach_clusters} {incr index} {
     lappend centres [lrange $farthest 1 2]
 }
 
-# clusters, inputs on a tie cell of their own, outputs open, gates under dont_touch
+# Clusters, inputs on a tie cell of their own, outputs open, gates under dont_touch. The flops
+# are scan flops, which the stitch puts into the chains, so that a revision's registers are
+# scanned.
 set clock_net [$block findNet clk]
+set scan_enable [$block findNet scan_en]
 set row_height [expr {round(0.270 * $dbu)}]
 set spare_count 0
 set spare_cells {}
@@ -146,6 +149,10 @@ foreach centre $centres {
                 if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
                 if {[$mterm getName] eq "CLK"} {
                     [$inst findITerm CLK] connect $clock_net
+                } elseif {[$mterm getName] eq "SE"} {
+                    [$inst findITerm SE] connect $scan_enable
+                } elseif {[$mterm getName] eq "SI"} {
+                    continue
                 } else {
                     [$inst findITerm [$mterm getName]] connect $tie_net
                 }

@@ -120,3 +120,9 @@ reason = "the holding register stays unchanged while the acknowledge is high, an
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0032
+
+# A metal-only revision adds wire to existing nets and can add no buffer, so the base keeps 15 ps
+# of setup at SS (specification, section Spare-cell base).
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015

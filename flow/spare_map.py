@@ -1,0 +1,343 @@
+#!/usr/bin/env python3
+"""Metal-only patch: the functional patch of flow/eco_patch.py mapped onto the base's spare cells.
+
+layout  writes the base's netlist as the new revision's ties see it, without the spares, for
+        flow/eco_patch.py
+cone    writes the patch's gates as a module for synthesis onto the spare cells' types
+assign  gives each mapped gate and each new register the nearest free spare of its type, and
+        writes the connections for the layout stage
+"""
+import argparse
+import collections
+import json
+import math
+import re
+import sys
+
+sys.path.insert(0, __file__.rsplit("/", 1)[0])
+from def_reader import Design  # noqa: E402
+from eco_patch import Netlist  # noqa: E402
+
+SPARE = re.compile(r"^spare_c(\d+)_([a-z0-9]+)_(\d+)$")
+REVISION_TIE = re.compile(r"^u_host\.u_apb\.g_revision\\?\[(\d+)\\?\]\.u_bit\.(low|high)\.u_tie$")
+
+
+def port(kind, net):
+    return ("l_" if kind == "layout" else "n_") + re.sub(r"[^A-Za-z0-9_]", "_", net)
+
+
+def verilog_function(function, pins):
+    text = function
+    for pin in sorted(pins, key=len, reverse=True):
+        text = re.sub(r"\b%s\b" % re.escape(pin), "@" + pin + "@", text)
+    for pin, name in pins.items():
+        text = text.replace("@" + pin + "@", name)
+    return text.replace("!", "~").replace("*", "&").replace("+", "|")
+
+
+def layout(args):
+    new = Netlist(args.new)
+    new_ties = {}
+    for name, inst in new.instances.items():
+        match = REVISION_TIE.match(name)
+        if match:
+            new_ties[int(match.group(1))] = inst.master
+    text = open(args.layout).read()
+    statement = re.compile(r"^ (\S+) (\\?\S+)\s*\((.*?)\);\n", re.M | re.S)
+    ties = {}
+    for match in statement.finditer(text):
+        tie = REVISION_TIE.match(match.group(2).lstrip("\\"))
+        if tie:
+            ties[int(tie.group(1))] = (match.group(1), re.search(r"\.[HL]\((\S+?)\)", match.group(3)).group(1))
+    if sorted(ties) != list(range(8)) or sorted(new_ties) != list(range(8)):
+        sys.exit("spare_map: revision tie cells missing in the layout or the new netlist")
+    swapped = {bit: net for bit, (master, net) in ties.items() if master != new_ties[bit]}
+    removed = 0
+
+    def edit(match):
+        nonlocal removed
+        master, name = match.group(1), match.group(2).lstrip("\\")
+        if SPARE.match(name):
+            removed += 1
+            # a spare scan flop leaves its chain joined, which functional mode does not read
+            pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
+            if pins.get("SI") and pins.get("QN"):
+                return f" assign {pins['QN']} = {pins['SI']};\n"
+            return ""
+        tie = REVISION_TIE.match(name)
+        if tie and int(tie.group(1)) in swapped:
+            return f" {master} {match.group(2)} ();\n"
+        spare = re.match(r"^spare_id_(\d+)$", name)
+        if spare:
+            bit = int(spare.group(1))
+            if bit in swapped:
+                return f" {master} {name} (.{'H' if master.startswith('TIEHI') else 'L'}({swapped[bit]}));\n"
+            return ""
+        return match.group(0)
+
+    text = statement.sub(edit, text)
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    print(f"spare_map: {removed} spare cells left out, revision bits {sorted(swapped)} on their opposite ties")
+
+
+def cone(args):
+    patch = json.load(open(args.patch))
+    gate_outputs = set()
+    for gate in patch["gates"]:
+        for pin, (kind, net) in gate["pins"].items():
+            if pin in patch["functions"][gate["master"]]:
+                gate_outputs.add(net)
+    # nets read outside the gates: register inputs and substitution targets
+    needed = set()
+    for register in patch["registers"]:
+        for pin, (kind, net) in register["pins"].items():
+            if kind == "new" and pin not in patch["functions"][register["master"]]:
+                needed.add(net)
+    for net, kind, target in patch["substituted"]:
+        if kind == "new":
+            needed.add(target)
+    if patch["rewired"] or patch["mending"]:
+        sys.exit("spare_map: rewired end points and mending gates are not mapped onto spares")
+    inputs = set()
+    lines = []
+    for gate in patch["gates"]:
+        functions = patch["functions"][gate["master"]]
+        names = {}
+        for pin, (kind, net) in gate["pins"].items():
+            if kind == "tie":
+                names[pin] = "1'b1" if net.endswith("1") else "1'b0"
+            elif net in gate_outputs and kind == "new":
+                names[pin] = port("new", net)
+            else:
+                names[pin] = port(kind, net)
+                if pin not in functions:
+                    inputs.add(names[pin])
+        for pin, function in functions.items():
+            lines.append(f"    assign {names[pin]} = {verilog_function(function, names)};")
+    outputs = sorted(port("new", net) for net in needed & gate_outputs)
+    internal = sorted(port("new", net) for net in gate_outputs - needed)
+    missing = sorted(port("new", net) for net in needed - gate_outputs)
+    inputs |= set(missing) - set()
+    # register outputs that the gates read are inputs of the cone
+    with open(args.out, "w") as handle:
+        handle.write("// generated by flow/spare_map.py from the functional patch\n")
+        ports = sorted(inputs) + outputs
+        handle.write(f"module spare_patch ({', '.join(ports)});\n")
+        for name in sorted(inputs):
+            handle.write(f"    input {name};\n")
+        for name in outputs:
+            handle.write(f"    output {name};\n")
+        for name in internal:
+            handle.write(f"    wire {name};\n")
+        handle.write("\n".join(lines) + "\nendmodule\n")
+    print(f"spare_map: cone of {len(patch['gates'])} gates, {len(inputs)} inputs, {len(outputs)} outputs")
+
+
+def centre(points):
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+
+def assign(args):
+    patch = json.load(open(args.patch))
+    design = Design(args.def_file)
+    units = design.units
+    mapped = Netlist(args.mapped)
+    new = Netlist(args.new)
+
+    place = {name: (c.x / units, c.y / units) for name, c in design.components.items()}
+    pins_of = {name: [(comp, pin) for comp, pin in net.connections] for name, net in design.nets.items()}
+
+    def net_points(net):
+        points = [place[comp] for comp, pin in pins_of.get(net, []) if comp in place]
+        return points
+
+    # spares by type
+    free = collections.defaultdict(list)
+    for name, component in design.components.items():
+        if SPARE.match(name):
+            free[component.master].append(name)
+    for names in free.values():
+        names.sort()
+
+    # revision bits whose tie changes
+    layout_ties = {}
+    for name, component in design.components.items():
+        match = REVISION_TIE.match(name)
+        if match:
+            layout_ties[int(match.group(1))] = (name, component.master)
+    new_ties = {}
+    for name, inst in new.instances.items():
+        match = REVISION_TIE.match(name)
+        if match:
+            new_ties[int(match.group(1))] = inst.master
+    if sorted(layout_ties) != list(range(8)) or sorted(new_ties) != list(range(8)):
+        sys.exit("spare_map: revision tie cells missing in the layout or the new netlist")
+    tie_swaps = []
+    for bit in range(8):
+        name, master = layout_ties[bit]
+        if master == new_ties[bit]:
+            continue
+        spare = f"spare_id_{bit}"
+        if design.components.get(spare) is None or design.components[spare].master != new_ties[bit]:
+            sys.exit(f"spare_map: no opposite tie {spare} of type {new_ties[bit]}")
+        net = next((n for n, pins in pins_of.items() if any(c == name for c, p in pins)), None)
+        if net is None:
+            sys.exit(f"spare_map: revision tie {name} drives no net")
+        tie_swaps.append((name, spare, net, bit))
+
+    # cells of the patch: mapped gates and new registers, with their pins as (kind, net)
+    port_nets = {}
+    for gate in patch["gates"]:
+        for pin, (kind, net) in gate["pins"].items():
+            port_nets[port(kind, net)] = (kind, net)
+    for register in patch["registers"]:
+        for pin, (kind, net) in register["pins"].items():
+            port_nets[port(kind, net)] = (kind, net)
+    for net, kind, target in patch["substituted"]:
+        port_nets[port(kind, target)] = (kind, target)
+    cells = {}
+    for name, inst in mapped.instances.items():
+        pins = {}
+        for pin, net in inst.pins.items():
+            net = mapped.aliases.get(net, net)
+            if net in port_nets:
+                pins[pin] = port_nets[net]
+            elif re.match(r"^\d+'b[01]$", net):
+                sys.exit(f"spare_map: constant on {name}/{pin}")
+            else:
+                pins[pin] = ("new", "cone" + re.sub(r"[^A-Za-z0-9_]", "_", net))
+        cells[f"gate:{name}"] = (inst.master, pins)
+    for register in patch["registers"]:
+        pins = {pin: tuple(value) for pin, value in register["pins"].items()}
+        cells[f"register:{register['name']}"] = (register["master"], pins)
+    # outputs of the mapped cone may be aliases of its inputs
+    for target, source in mapped.aliases.items():
+        if target in port_nets and source in port_nets and target != source:
+            sys.exit(f"spare_map: cone output {target} is a plain copy of {source}, which needs a buffer spare")
+
+    # fixed points: layout nets at their pins; loads of substituted nets where they stand
+    fixed = collections.defaultdict(list)
+    for net, kind, target in patch["substituted"]:
+        fixed[(kind, target)].extend(net_points(net))
+    readers = collections.defaultdict(list)
+    for name, (master, pins) in cells.items():
+        for pin, key in pins.items():
+            readers[key].append(name)
+            if key[0] == "layout":
+                fixed[key].extend(net_points(key[1]))
+
+    # positions by relaxation, then the nearest free spare, registers first
+    position = {}
+    for name, (master, pins) in cells.items():
+        points = [p for key in pins.values() for p in fixed.get(key, [])]
+        position[name] = centre(points) if points else centre(list(place.values()))
+    for _ in range(20):
+        for name, (master, pins) in cells.items():
+            points = []
+            for key in pins.values():
+                points.extend(fixed.get(key, []))
+                points.extend(position[other] for other in readers[key] if other != name)
+            if points:
+                position[name] = centre(points)
+    for register in patch["registers"]:
+        clock = register["pins"].get("CLK")
+        if clock != ["layout", "clk"]:
+            sys.exit(f"spare_map: register {register['name']} is clocked by {clock}; the spare flops are on clk")
+    chosen = {}
+    order = sorted(cells, key=lambda n: (not n.startswith("register:"), n))
+    for name in order:
+        master = cells[name][0]
+        if master.startswith("DFFHQN"):
+            master = "SDFHx1_ASAP7_75t_L"
+        pool = free.get(master)
+        if not pool:
+            sys.exit(f"spare_map: no free spare of type {master} for {name}")
+        x, y = position[name]
+        best = min(pool, key=lambda s: (math.hypot(place[s][0] - x, place[s][1] - y), s))
+        pool.remove(best)
+        chosen[name] = best
+        for other in cells:
+            if other not in chosen:
+                continue
+        position[name] = place[best]
+
+    # A register's output is the spare flop's own, which stays the link to the next scan input of
+    # its chain, so the loads of the register's output join that net.
+    qn_nets = {comp: net for net, pins in pins_of.items() for comp, pin in pins if pin == "QN"}
+    renamed = {}
+    for name, spare in chosen.items():
+        if name.startswith("register:"):
+            kind, net = cells[name][1]["QN"]
+            renamed[(kind, net)] = ("layout", qn_nets[spare])
+    for name, (master, pins) in cells.items():
+        for pin, key in pins.items():
+            pins[pin] = renamed.get(key, key)
+
+    # the patch for the layout stage
+    new_nets = sorted({net for master, pins in cells.values() for kind, net in pins.values() if kind == "new"})
+    lines = ["# generated by flow/spare_map.py from the functional patch and the base's spare cells"]
+    lines.append(f"set eco_prefix {args.prefix}")
+    lines.append("set spare_ties {")
+    for name, spare, net, bit in tie_swaps:
+        lines.append(f"    {{{{{name}}} {spare} {{{net}}}}}")
+    lines.append("}")
+    lines.append("set spare_nets {")
+    lines.extend(f"    {{{net}}}" for net in new_nets)
+    lines.append("}")
+    lines.append("set spare_connections {")
+    for name in sorted(chosen, key=lambda n: chosen[n]):
+        master, pins = cells[name]
+        for pin, (kind, net) in sorted(pins.items()):
+            if pin == "CLK" or (name.startswith("register:") and pin == "QN"):
+                continue
+            lines.append(f"    {{{chosen[name]} {pin} {kind} {{{net}}}}}")
+    lines.append("}")
+    lines.append("set spare_substituted {")
+    for net, kind, target in patch["substituted"]:
+        kind, target = renamed.get((kind, target), (kind, target))
+        lines.append(f"    {{{{{net}}} {kind} {{{target}}}}}")
+    lines.append("}")
+    with open(args.tcl, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    report = [f"revision ties changed: {len(tie_swaps)}"]
+    report += [f"  bit {bit}: {name} -> {spare} on net {net}" for name, spare, net, bit in tie_swaps]
+    report.append(f"spares used: {len(chosen)}")
+    for name in sorted(chosen, key=lambda n: chosen[n]):
+        master = cells[name][0]
+        x, y = position[name]
+        report.append(f"  {chosen[name]} ({master}) for {name.split(':', 1)[1]} at {x:.1f} {y:.1f}")
+    counts = collections.Counter(cells[name][0] for name in chosen)
+    report.append("by type: " + ", ".join(f"{master} {count}" for master, count in sorted(counts.items())))
+    left = sum(len(pool) for pool in free.values())
+    report.append(f"spares left free: {left}")
+    with open(args.report, "w") as handle:
+        handle.write("\n".join(report) + "\n")
+    print(f"spare_map: {len(chosen)} spares used, {len(tie_swaps)} revision ties changed, {len(new_nets)} new nets")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    sub = parser.add_subparsers(dest="mode", required=True)
+    zero = sub.add_parser("layout")
+    zero.add_argument("--layout", required=True, help="the base's final netlist")
+    zero.add_argument("--new", required=True, help="netlist synthesized from the changed RTL")
+    zero.add_argument("--out", required=True)
+    one = sub.add_parser("cone")
+    one.add_argument("--patch", required=True)
+    one.add_argument("--out", required=True)
+    two = sub.add_parser("assign")
+    two.add_argument("--patch", required=True)
+    two.add_argument("--mapped", required=True, help="the cone mapped onto the spare types")
+    two.add_argument("--new", required=True, help="netlist synthesized from the changed RTL")
+    two.add_argument("--def", dest="def_file", required=True, help="the base's final layout")
+    two.add_argument("--tcl", required=True)
+    two.add_argument("--report", required=True)
+    two.add_argument("--prefix", default="eco")
+    args = parser.parse_args()
+    {"layout": layout, "cone": cone, "assign": assign}[args.mode](args)
+
+
+if __name__ == "__main__":
+    main()
