@@ -71,7 +71,7 @@ base-hold-buffers: $(BASE_FINAL).def flow/hold_buffers.py
 		> $(BASE_DIR)/checks/hold_buffers.txt || { cat $(BASE_DIR)/checks/hold_buffers.txt; exit 1; }
 	@cat $(BASE_DIR)/checks/hold_buffers.txt
 
-base-same-abstract: $(BASE_DIR)/handoff/tcb.lef $(HANDOFF_DIR)/tcb.lef $(BASE_FINAL).def $(LAYOUT_DIR)/7_eco.def flow/check_abstract.py
+base-same-abstract: $(BASE_DIR)/handoff/tcb.lef build/handoff/tcb.lef $(BASE_FINAL).def $(LAYOUT_DIR)/7_eco.def flow/check_abstract.py
 	@mkdir -p $(BASE_DIR)/checks
 	python3 flow/check_abstract.py --reference $(HANDOFF_DIR)/tcb.lef --def $(BASE_FINAL).def --reference-def $(LAYOUT_DIR)/7_eco.def \
 		$< > $(BASE_DIR)/checks/same_abstract.txt || { cat $(BASE_DIR)/checks/same_abstract.txt; exit 1; }

@@ -43,19 +43,42 @@ $(REV3_PATCH)/spare_patch.tcl: $(REV3_PATCH)/inputs
 rev3-patch: $(REV3_PATCH)/spare_patch.tcl
 
 REV3_ENV = PLATFORM_DIR=$(LAYOUT_PLATFORM) THREADS=$(LAYOUT_THREADS) TECH_LEF=$(abspath $(LAYOUT_TECH_LEF)) \
-	SDC=$(abspath $(G1200_CONSTRAINTS)/tcb_flow.sdc) RESULTS_DIR=$(abspath $(REV3_LAYOUT)) ECO_START_DB=$(abspath $(REV3_START).odb) \
-	ECO_PATCH=$(abspath $(REV3_PATCH)/spare_patch.tcl) ECO_STAGE=$(REV3_STAGE) HOLD_DELAY_CELLS=1
+	SDC=$(abspath $(G1200_CONSTRAINTS)/tcb_flow.sdc) RESULTS_DIR=$(abspath $(REV3_LAYOUT)) ECO_STAGE=$(REV3_STAGE) HOLD_DELAY_CELLS=1
 
-$(REV3_FINAL).inputs: $(REV3_START).odb $(REV3_PATCH)/spare_patch.tcl $(BACKEND_COMMON) flow/eco_spare.tcl tools/rev3.mk layout-force
+# the spares and the revision tie wired up, on the base's wiring
+$(REV3_FINAL)_patched.inputs: $(REV3_START).odb $(REV3_PATCH)/spare_patch.tcl $(BACKEND_COMMON) flow/eco_spare.tcl tools/rev3.mk \
+		layout-force
 	$(call layout_hash,$(filter-out layout-force,$^),$(REV3_ENV))
 
-$(REV3_FINAL).odb: $(REV3_FINAL).inputs
+$(REV3_FINAL)_patched.def: $(REV3_FINAL)_patched.inputs
+	@rm -f $@ $(REV3_FINAL)_nets.txt
+	$(REV3_ENV) ECO_START_DB=$(abspath $(REV3_START).odb) ECO_PATCH=$(abspath $(REV3_PATCH)/spare_patch.tcl) \
+	LAYOUT_STAGE=flow/eco_spare.tcl LAYOUT_CHECKS='placement power_grid clocked' \
+	$(LAYPNR) --no-guess --allow $(BACKEND_ALLOW) --run-record $(REV3_FINAL)_patched.json -exit tools/backend_stage.tcl \
+		> $(REV3_FINAL)_patched.log 2>&1 || { tail -n 30 $(REV3_FINAL)_patched.log; rm -f $@; exit 1; }
+	@grep "^eco: [0-9]\|^eco: revision" $(REV3_FINAL)_patched.log
+
+# The changed nets are routed below M5 with all else held, and spliced into the patched layout.
+# The session reads no timing libraries, so the routers route for room alone and say so
+# (GRT-0300, GRT-0301); the next stage times the result.
+REV3_ROUTE_ALLOW = $(BACKEND_ALLOW),GRT-0300,GRT-0301
+
+$(REV3_FINAL)_routed.odb: $(REV3_FINAL)_patched.def flow/eco_route.tcl flow/eco_splice.py
+	@rm -f $@
+	$(REV3_ENV) ECO_START=$(abspath $<) ECO_NETS=$(abspath $(REV3_FINAL)_nets.txt) ECO_OUT=$(abspath $(REV3_FINAL)_routed.def) \
+	ECO_OUT_DB=$(abspath $@) LAYOUT_STAGE=flow/eco_route.tcl LAYOUT_CHECKS='placement routed route_violations' \
+	$(LAYPNR) --no-guess --allow $(REV3_ROUTE_ALLOW) --run-record $(REV3_FINAL)_routed.json -exit tools/backend_stage.tcl \
+		> $(REV3_FINAL)_routed.log 2>&1 || { tail -n 30 $(REV3_FINAL)_routed.log; rm -f $@; exit 1; }
+	@grep "^eco_route: [0-9]" $(REV3_FINAL)_routed.log
+
+# extracted timing and the final views
+$(REV3_FINAL).odb: $(REV3_FINAL)_routed.odb flow/eco_spare_time.tcl
 	@rm -f $(REV3_FINAL).odb $(REV3_FINAL).def $(REV3_FINAL).v
-	$(REV3_ENV) LAYOUT_STAGE=flow/eco_spare.tcl \
-	LAYOUT_CHECKS='placement power_grid clocked routed route_violations' \
+	$(REV3_ENV) ECO_ROUTED_DB=$(abspath $<) ECO_NETS=$(abspath $(REV3_FINAL)_nets.txt) \
+	LAYOUT_STAGE=flow/eco_spare_time.tcl LAYOUT_CHECKS='placement power_grid clocked routed route_violations' \
 	$(LAYPNR) --no-guess --allow $(BACKEND_ALLOW) --run-record $(REV3_FINAL).json -exit tools/backend_stage.tcl \
 		> $(REV3_FINAL).log 2>&1 || { tail -n 30 $(REV3_FINAL).log; rm -f $(REV3_FINAL).odb $(REV3_FINAL).def $(REV3_FINAL).v; exit 1; }
-	@grep "^eco: [0-9]\|^eco: [A-Z][A-Z] \|^eco: revision" $(REV3_FINAL).log
+	@grep "^eco: [A-Z][A-Z] \|^eco: changed" $(REV3_FINAL).log
 
 $(REV3_FINAL).def $(REV3_FINAL).v: $(REV3_FINAL).odb ;
 
@@ -73,3 +96,83 @@ rev3-handoff: rev3-gds
 
 rev3-views: rev3-handoff
 	$(REV3_MAKE) timing-views
+
+.PHONY: rev3-model-check rev3-scan-shift rev3-reset-xcheck rev3-reset-xcheck-netlist rev3-clock-report rev3-vt-share \
+	rev3-track-table rev3-check-floorplan rev3-hold-buffers rev3-same-abstract rev3-spares rev3-picture
+
+rev3-model-check: rev3-source
+	python3 $(REV3_SRC)/model/cases.py --out $(REV3_DIR)/model-cases
+	for f in $(REV3_DIR)/model-cases/*.hex; do tail -n +2 $$f | cmp -s - <(tail -n +2 $(REV3_SRC)/tests/cases/$$(basename $$f)) \
+		|| { echo "$$(basename $$f) differs from the patched model"; exit 1; }; done
+	python3 $(REV3_SRC)/model/test_model.py
+	! python3 $(REV3_SRC)/model/test_model.py --wrong > /dev/null 2>&1
+
+rev3-scan-shift:
+	$(REV3_MAKE) scan-shift
+
+rev3-reset-xcheck: rev3-source
+	$(REV3_MAKE) reset-xcheck
+
+rev3-reset-xcheck-netlist:
+	$(REV3_MAKE) reset-xcheck-netlist
+
+rev3-clock-report:
+	$(REV3_MAKE) clock-report
+
+rev3-vt-share:
+	$(REV3_MAKE) vt-share
+
+rev3-track-table:
+	$(REV3_MAKE) track-table
+
+rev3-check-floorplan: $(REV3_FINAL).def
+	@mkdir -p $(REV3_DIR)/checks
+	python3 flow/check_floorplan.py $(addprefix --lef ,$(G1200_LEFS)) \
+		--floorplan $(BASE_LAYOUT)/1_floorplan.def --placed $(REV3_FINAL).def > $(REV3_DIR)/checks/check_floorplan.txt \
+		|| { cat $(REV3_DIR)/checks/check_floorplan.txt; exit 1; }
+	@cat $(REV3_DIR)/checks/check_floorplan.txt
+
+rev3-hold-buffers: $(REV3_FINAL).def flow/hold_buffers.py
+	@mkdir -p $(REV3_DIR)/checks
+	python3 flow/hold_buffers.py $< $(addprefix --lef ,$(G1200_LEFS)) --max-scan $(G1200_MAX_SCAN_HOLD) --max-total $(G1200_MAX_HOLD) \
+		> $(REV3_DIR)/checks/hold_buffers.txt || { cat $(REV3_DIR)/checks/hold_buffers.txt; exit 1; }
+	@cat $(REV3_DIR)/checks/hold_buffers.txt
+
+rev3-same-abstract: $(REV3_DIR)/handoff/tcb.lef $(HANDOFF_DIR)/tcb.lef $(REV3_FINAL).def $(LAYOUT_DIR)/7_eco.def flow/check_abstract.py
+	@mkdir -p $(REV3_DIR)/checks
+	python3 flow/check_abstract.py --reference $(HANDOFF_DIR)/tcb.lef --def $(REV3_FINAL).def --reference-def $(LAYOUT_DIR)/7_eco.def \
+		$< > $(REV3_DIR)/checks/same_abstract.txt || { cat $(REV3_DIR)/checks/same_abstract.txt; exit 1; }
+	@cat $(REV3_DIR)/checks/same_abstract.txt
+
+# the spare plan still holds, with the revision's spares wired up
+rev3-spares: $(REV3_FINAL).def flow/spare_check.py flow/spares.tcl
+	@mkdir -p $(REV3_DIR)/checks
+	$(BASE_SPARE_CHECK) --used $< > $(REV3_DIR)/checks/spares.txt || { cat $(REV3_DIR)/checks/spares.txt; exit 1; }
+	@cat $(REV3_DIR)/checks/spares.txt
+
+rev3-picture: rev3-layout
+	$(REV3_MAKE) $(REV3_FINAL).png
+	python3 flow/picture_marks.py --png $(REV3_FINAL).png --def $(REV3_FINAL).def --out doc/layout_rev3.png \
+		--mark $$(grep -o 'spare_c[0-9]*_[a-z0-9]*_[0-9]*' $(REV3_PATCH)/spare_patch.tcl | sort -u) spare_id_0
+
+# every layer of the two GDS files, with M5 to M7 and their vias held; a layout whose upper metal
+# differs (the grade's) must fail the same comparison
+REV3_HELD = M5 M6 M7 V4 V5 V6
+
+.PHONY: rev3-layers rev3-layers-faults
+
+rev3-layers: $(REV3_FINAL).gds $(BASE_FINAL).gds flow/layer_change.py
+	@mkdir -p $(REV3_DIR)/checks
+	$(KLAYOUT_PYTHON) flow/layer_change.py $(BASE_FINAL).gds $< --layers all --held $(REV3_HELD) \
+		> $(REV3_DIR)/checks/layers.txt || { cat $(REV3_DIR)/checks/layers.txt; exit 1; }
+	@cat $(REV3_DIR)/checks/layers.txt
+
+rev3-layers-faults: $(BASE_FINAL).gds $(G1200_FINAL).gds flow/layer_change.py
+	@mkdir -p $(REV3_DIR)/checks
+	@if $(KLAYOUT_PYTHON) flow/layer_change.py $(BASE_FINAL).gds $(G1200_FINAL).gds --held $(REV3_HELD) \
+		> $(REV3_DIR)/checks/layers_fault.txt; then \
+		echo "rev3-layers-faults: another layout's upper metal passed as unchanged"; exit 1; fi
+	@grep -q "^layer_change: held layers changed: .*M5" $(REV3_DIR)/checks/layers_fault.txt \
+		|| { cat $(REV3_DIR)/checks/layers_fault.txt; echo "rev3-layers-faults: failed for another reason"; exit 1; }
+	@grep "held layers changed" $(REV3_DIR)/checks/layers_fault.txt
+	@echo "rev3-layers-faults: a layout with other upper metal fails the comparison"
