@@ -50,7 +50,6 @@ foreach inst [$block getInsts] {
     lappend cells_before [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set before [pin_sets]
-global_route -start_incremental
 
 # The base holds its spares and ties under dont_touch, which also bars reconnecting them: the
 # cells that the patch wires up are freed first, and the revision ties held again after.
@@ -127,31 +126,19 @@ foreach substitution $spare_substituted {
 }
 puts "eco: [dict size $used] spares used"
 
-# nets whose pins changed are routed again, below M5
+# Nets whose pins changed are listed for flow/eco_route.tcl, which routes them below M5 and keeps
+# what they hold above. Their old wiring stays in the patched layout, since that router takes
+# it as its start.
 set after [pin_sets]
 set touched {}
 dict for {name pins} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
     lappend touched $name
 }
-foreach name $touched {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL" && [info exists ::env(ECO_DESTROY_WIRES)]} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-set_net_routing -layers M2-M4 [get_nets $touched]
+set nets_file [open $::env(RESULTS_DIR)/${stage}_nets.txt w]
+puts $nets_file [join [lsort $touched] \n]
+close $nets_file
 puts "eco: [llength $touched] nets to route: [join [lsort $touched] { }]"
-global_route -end_incremental
-detailed_route -output_drc $::env(RESULTS_DIR)/${stage}_route_drc.rpt -droute_end_iter 64
-global_connect
-
-set drc_report $::env(RESULTS_DIR)/${stage}_drc.rpt
-drt::check_drc -output_file $drc_report
-set report_file [open $drc_report]
-set markers [regexp -all -line {^\s*violation type} [read $report_file]]
-close $report_file
-puts "eco: $markers router markers"
 
 set cells_after {}
 foreach inst [$block getInsts] {
@@ -161,11 +148,4 @@ if {$cells_after ne $cells_before} {
     error "eco: a cell was added, removed, moved or resized"
 }
 
-extract_for_timing $stage
-report_corners eco
-write_db $::env(RESULTS_DIR)/$stage.odb
-write_def $::env(RESULTS_DIR)/$stage.def
-write_verilog -remove_cells $fill_cells $::env(RESULTS_DIR)/$stage.v
-if {$markers > 0} {
-    error "eco: $markers router markers, see $drc_report"
-}
+write_def $::env(RESULTS_DIR)/${stage}_patched.def
