@@ -122,3 +122,11 @@ base-tie-cell-drc: $(BASE_FINAL).gds flow/tie_cell_drc.py
 		--cells $(BACKEND_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds --work $(BASE_DIR)/tie_cell_drc > $(BASE_DIR)/tie_cell_drc.txt \
 		|| { cat $(BASE_DIR)/tie_cell_drc.txt; exit 1; }
 	@cat $(BASE_DIR)/tie_cell_drc.txt
+
+# the spare plan at placement, for CI
+.PHONY: base-spares-placed
+
+base-spares-placed: $(BASE_LAYOUT)/2_place.def flow/spare_check.py flow/spares.tcl
+	@mkdir -p $(BASE_DIR)/checks
+	$(BASE_SPARE_CHECK) $< > $(BASE_DIR)/checks/spares_placed.txt || { cat $(BASE_DIR)/checks/spares_placed.txt; exit 1; }
+	@cat $(BASE_DIR)/checks/spares_placed.txt
