@@ -235,7 +235,9 @@ which leaves 530.03 or 600.02 M descriptors/s.
 The 1.2 GHz grade of release 1.3 is revision 2 run at 0.833 ns. Every port,
 register and cycle count in this document holds for it unchanged, the
 latency included. ``ID`` reads 2 in both grades, since the grade is set by
-the clock that the chip supplies, which software knows.
+the clock that the chip supplies, which software knows. Release 1.4 lays
+the grade out again with spare cells, with the same ports, registers and
+``ID``, and revision 3 of that layout runs at 0.833 ns as well and reads 3.
 
 Slot scheduling
 ---------------

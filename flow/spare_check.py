@@ -71,12 +71,26 @@ def main():
         if cluster not in ties or ties[cluster].master != "TIELOx1_ASAP7_75t_L":
             failures.append(f"cluster {cluster:02d} has no tie cell of its own")
 
-    # a free spare flop's output drives only the next scan input of its chain, through the hold and
-    # slew buffers that layout put there
+    # A free spare flop's output reaches only scan inputs of its chain, through the buffers and
+    # inverters that layout put there.
     def scan_link(name, net):
-        return all(pin == "SI" or (component == name and pin == "QN") or component == "PIN"
-                   or design.components[component].master.startswith(("BUF", "HB"))
-                   for component, pin in pins_of.get(net, []))
+        stack, seen = [net], set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for component, pin in pins_of.get(current, []):
+                if pin == "SI" or component == "PIN" or (component == name and pin == "QN"):
+                    continue
+                master = design.components[component].master
+                if not master.startswith(("BUF", "HB", "INV")):
+                    return False
+                if pin in ("A",):
+                    output = net_of.get((component, "Y"))
+                    if output:
+                        stack.append(output)
+        return True
 
     # inputs on the cluster's tie and outputs open, unless a revision wired them up
     used = collections.Counter()

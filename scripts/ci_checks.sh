@@ -43,13 +43,16 @@ check reset-xcheck make reset-xcheck
 check scan-shift make scan-shift NETLIST=build/layout/2_place.v
 check own-checks-fail make scan-shift-faults reset-xcheck-faults
 check eco-model make eco-model-check
-check eco-function signoff_partial "$logs/eco-function.txt" signoff/tcb_drop_red.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff-eco-function" -j "$threads"
 check rev2-reorder make rev2-reorder-check THREADS="$threads"
 check g1200-place make g1200-place THREADS="$threads"
 check g1200-function signoff_partial "$logs/g1200-function.txt" signoff/tcb_1200mhz.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff-g1200-function" -j "$threads"
 check mixed-phases make mixed-phases
 check mixed-phases-fail make mixed-phases-faults
 check g1200-early signoff_partial "$logs/g1200-early.txt" signoff/tcb_1200mhz.toml --early build/g1200/layout/2_place.def --out "$logs/signoff-g1200-early" -j "$threads"
+check base-place make base-place THREADS="$threads"
+check base-spares make base-spares-placed THREADS="$threads"
+check rev3-model make rev3-model-check
+check rev3-function signoff_partial "$logs/rev3-function.txt" signoff/tcb_rev3.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff-rev3-function" -j "$threads"
 check unit-tests make unit-tests THREADS="$threads"
 check unit-tests-fail make unit-tests-faults THREADS="$threads"
 

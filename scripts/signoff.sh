@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Full sign-off of the four layouts: revision 1 (release 1.0), its drop-red ECO (release 1.1),
-# revision 2 laid out in full (release 1.2) and the 1.2 GHz grade (release 1.3), each to GDS, then
-# the sign-off command and the project's own checks.
+# Full sign-off of the six layouts: revision 1 (release 1.0), its drop-red ECO (release 1.1),
+# revision 2 laid out in full (release 1.2), the 1.2 GHz grade (release 1.3), the grade's spare-cell
+# base and revision 3 made on it in metal only (release 1.4), each to GDS, then the sign-off command
+# and the project's own checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -51,6 +52,11 @@ make eco-handoff THREADS="$threads" || exit 1
 # revision 2 laid out in full, and the 1.2 GHz grade
 make rev2-handoff THREADS="$threads" || exit 1
 make g1200-handoff THREADS="$threads" || exit 1
+
+# the grade's spare-cell base, and revision 3 on its routed database
+make base-handoff THREADS="$threads" || exit 1
+make rev3-synth THREADS="$threads" || exit 1
+make rev3-handoff THREADS="$threads" || exit 1
 
 check signoff signoff_pass tcb
 check scan-shift make scan-shift NETLIST="$final.v"
@@ -103,6 +109,39 @@ check g1200-same-abstract make g1200-same-abstract THREADS="$threads"
 check mixed-phases make mixed-phases
 check mixed-phases-fail make mixed-phases-faults
 check g1200-tie-cells make g1200-tie-cell-drc THREADS="$threads"
+
+check signoff-spare-base signoff_pass tcb_spare_base
+check base-model make base-model-check
+check base-equals-rev2 make base-eqcheck-rev2 THREADS="$threads"
+check base-scan-shift make base-scan-shift THREADS="$threads"
+check base-reset-xcheck make base-reset-xcheck THREADS="$threads"
+check base-reset-xcheck-netlist make base-reset-xcheck-netlist THREADS="$threads"
+check base-clock-report make base-clock-report THREADS="$threads"
+check base-vt-share make base-vt-share THREADS="$threads"
+check base-track-table make base-track-table THREADS="$threads"
+check base-timing-views make base-views THREADS="$threads"
+check base-floorplan make base-check-floorplan THREADS="$threads"
+check base-hold-buffers make base-hold-buffers THREADS="$threads"
+check base-same-abstract make base-same-abstract THREADS="$threads"
+check base-spares make base-spares THREADS="$threads"
+check base-spares-fail make base-spares-faults THREADS="$threads"
+check base-tie-cells make base-tie-cell-drc THREADS="$threads"
+
+check signoff-rev3 signoff_pass tcb_rev3
+check rev3-model make rev3-model-check
+check rev3-scan-shift make rev3-scan-shift THREADS="$threads"
+check rev3-reset-xcheck make rev3-reset-xcheck THREADS="$threads"
+check rev3-reset-xcheck-netlist make rev3-reset-xcheck-netlist THREADS="$threads"
+check rev3-clock-report make rev3-clock-report THREADS="$threads"
+check rev3-vt-share make rev3-vt-share THREADS="$threads"
+check rev3-track-table make rev3-track-table THREADS="$threads"
+check rev3-timing-views make rev3-views THREADS="$threads"
+check rev3-floorplan make rev3-check-floorplan THREADS="$threads"
+check rev3-hold-buffers make rev3-hold-buffers THREADS="$threads"
+check rev3-same-abstract make rev3-same-abstract THREADS="$threads"
+check rev3-spares make rev3-spares THREADS="$threads"
+check rev3-layers make rev3-layers THREADS="$threads"
+check rev3-layers-fail make rev3-layers-faults THREADS="$threads"
 
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"
