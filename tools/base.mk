@@ -77,9 +77,11 @@ base-same-abstract: $(BASE_DIR)/handoff/tcb.lef build/handoff/tcb.lef $(BASE_FIN
 		$< > $(BASE_DIR)/checks/same_abstract.txt || { cat $(BASE_DIR)/checks/same_abstract.txt; exit 1; }
 	@cat $(BASE_DIR)/checks/same_abstract.txt
 
+# the base's picture with its spare cells marked, for the documents
 base-picture: base-layout
 	$(BASE_MAKE) $(BASE_FINAL).png
-	cp $(BASE_FINAL).png doc/layout_spare_base.png
+	python3 flow/picture_marks.py --png $(BASE_FINAL).png --def $(BASE_FINAL).def --out doc/layout_spare_base.png --mark 'spare_*'
+
 
 # the base's netlist against revision 2's RTL: the revision bits on tie cells change no function
 G1200_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(G1200_SRC)/design.json 2>/dev/null)
