@@ -10,11 +10,11 @@ F1 to F4, the reading of release 1.3 added G1 to G3, and the reading of
 release 1.4, the spare-cell base and its metal-only revision 3, added H1 to
 H8. Each row gives the failing case, its severity, the fix that the
 specification carries, and the test or run that covers it. Rows H1 to H8
-give the fix that is proposed, since the specification does not carry it
-yet. A row stays open until that test or run exists and passes. The status
-column names the run that last showed it. The bench runs are named as in the
-design description (``test=workload`` and so on), and the directed cases of
-the reference model run as ``test=case`` with the named case file.
+give the fix taken, or the fix proposed where the row is still open. A row
+stays open until that test or run exists and passes. The status column names
+the run that last showed it. The bench runs are named as in the design
+description (``test=workload`` and so on), and the directed cases of the
+reference model run as ``test=case`` with the named case file.
 
 .. list-table::
    :header-rows: 1
@@ -337,13 +337,13 @@ the reference model run as ``test=case`` with the named case file.
        bank select, which the specification counts among the deepest paths,
        therefore takes no metal-only fix.
      - medium
-     - Each gather channel's placement region and the input-stage rows get a
-       cluster of their own whatever their share. The spare check bounds the
-       distance from every register, gather channels and input stage included,
-       to a spare flop and to a spare gate of each type.
-     - open. ``make base-spares`` with the gather and input registers in its
-       list would cover it.
-     - open
+     - The last six clusters go to the register farthest from any cluster, of
+       whatever unit, and the spare check bounds the distance from every
+       register to a spare flop at 50 um.
+     - ``make base-spares``: every register within 50 um of a spare flop, 47.4
+       um at most in the base (run 27); the gather registers lie within
+       it
+     - closed, run 27
    * - H2
      - At FF the base's spare flops are clocked at 172.5 ps (``spare_c14``)
        and 174.2 ps (``spare_c02``, ``spare_c16``) in the west of the middle
@@ -362,12 +362,13 @@ the reference model run as ``test=case`` with the named case file.
        repair in that stage.
      - high
      - ``spare_map.py`` reads the base's clock arrivals at FF, prefers flops
-       whose leaves lie within 10 ps of the registers they exchange data with,
-       and puts a cluster's ``HB1xp67`` on every new hop whose hold slack on
-       those arrivals is under the grade's 3.2 ps. The stage fails on a
-       negative setup or hold slack at any corner.
-     - open. The FF hold of every new register-to-register hop, listed in the
-       revision's run record, would cover it.
+       whose leaves lie within 10 ps of the registers they exchange data
+       with, and puts a cluster's ``HB1xp67`` on every new hop whose
+       hold slack on those arrivals is under the grade's 3.2 ps. The
+       stage fails on a negative setup or hold slack at any corner.
+     - The stage reads setup and hold at every flop pin on a changed net and
+       stops on a miss; revision 3: worst hold +12.6 ps, worst setup
+       +319.7 ps (run 28). The delay-cell fix is not yet built.
      - open
    * - H3
      - The plan does not say whether a later revision starts from the base or
@@ -381,12 +382,13 @@ the reference model run as ``test=case`` with the named case file.
        that revision 3 wired up keep their names and are listed as free again,
        so ``spare_c01_dff_0`` could be handed out twice.
      - low
-     - The specification says that each revision is made on the database of
-       the one before. ``spare_map.py`` judges each revision bit by the tie
-       that drives its net, and counts a spare as free only while its inputs
-       are on its cluster's tie net and its outputs are open, as
+     - The specification says that each revision is made on the database of the
+       one before. ``spare_map.py`` judges each revision bit by the tie
+       that drives its net, and counts a spare as free only while its
+       inputs are on its cluster's tie net and its outputs are open, as
        ``flow/spare_check.py`` counts them.
-     - open. A mapping of ``ID`` 4 on revision 3's database would cover it.
+     - open; revision 3 is made on the base, and a later revision on revision 3
+       is not yet supported
      - open
    * - H4
      - Every spare flop is clocked from the free ``clk`` tree, so no metal-
@@ -400,13 +402,14 @@ the reference model run as ``test=case`` with the named case file.
        among the held layers.
      - medium
      - ``spare_map.py`` stops when a patch register's clock in the new netlist
-       is not ``clk``. Two clusters near the APB engine hold one ``pclk``
-       spare flop each, and a revision's RTL keeps every new ``clk`` register
-       on the free clock with an enable, as revision 3 does. Revision 3 gets
-       the clock report of the other layouts.
-     - open. ``make clock-report`` on revision 3's layout would cover the
-       tree.
-     - open
+       is not ``clk``. Two clusters near the APB engine hold one
+       ``pclk`` spare flop each, and a revision's RTL keeps every new
+       ``clk`` register on the free clock with an enable, as revision 3
+       does. Revision 3 gets the clock report of the other layouts.
+     - ``spare_map.py`` stops on a patch register that is not on ``clk``;
+       ``make rev3-clock-report`` passes (run 28). No spare flop is on
+       ``pclk``.
+     - open (pclk spares)
    * - H5
      - The six registers of bit 10 are ``DFFHQNx1`` spares outside the chains,
        as are the base's 36 spare flops, while the interface's Test mode
@@ -424,13 +427,12 @@ the reference model run as ``test=case`` with the named case file.
      - high
      - The base's spare flops are ``SDFHx1`` scan flops with D tied low,
        stitched by location into the ``clk`` chains (508 or 509 flops a
-       chain), so a patch rewires only D and QN and every new register stays
-       in a chain. The interface and the integration notes give the new
-       lengths, and the chain check fails on any flop outside a chain but the
-       four synchronizer flops.
-     - open. The scan shift check on revision 3's netlist, with the spare
-       flops in its chain table, would cover it.
-     - open
+       chain), so a patch rewires only D and the new loads join the
+       flop's own output, which stays the chain link. Revision 3's six
+       registers are in the chains.
+     - ``make base-scan-shift`` and ``make rev3-scan-shift`` through all eight
+       chains with the spare flops in them (runs 27 and 28)
+     - closed, runs 27 and 28
    * - H6
      - The specification holds "M5 to M7 and the vias above M4" and counts as
        changed "the masks of M1 to M4 and the vias below M5". In the seven-
@@ -442,12 +444,12 @@ the reference model run as ``test=case`` with the named case file.
        comment in ``signoff/tcb_rev3.toml`` repeats the wording, although its
        ``layers`` hold V4.
      - low
-     - The specification and that comment name V1, M2, V2, M3, V3 and M4 as
-       the changed masks, and M1 where a via enclosure leaves a pin shape.
-       Every other layer, V0 and V4 included, is held.
-     - open. Sign-off ``frozen`` in ``signoff/tcb_rev3.toml`` would cover the
-       held layers once it runs.
-     - open
+     - The specification names M1 to M4 and V1 to V3 as the changed masks and
+       every other layer, V0 and V4 included, as held.
+     - ``make rev3-layers``: every GDS layer compared with the base, M1 to M4
+       and V1 to V3 changed, the rest unchanged (run 28); the sign-off's
+       ``frozen`` holds M5 to M7 and V4 to V6
+     - closed, run 28
    * - H7
      - ``make signoff`` (``scripts/signoff.sh``) builds and judges releases
        1.0 to 1.3 only. Neither ``signoff/tcb_spare_base.toml`` nor
@@ -460,11 +462,11 @@ the reference model run as ``test=case`` with the named case file.
        since been rebuilt.
      - high
      - ``scripts/signoff.sh`` builds the base and revision 3 to GDS after the
-       grade, and runs both configurations and their checks, revision 3 on the
-       base that its patch was mapped from.
-     - open. A release run with both configurations at SIGNOFF PASS would
-       cover it.
-     - open
+       grade, and runs both configurations and their checks, revision 3
+       on the base that its patch was mapped from.
+     - the release run, with both configurations and their checks in ``make
+       signoff`` (run 29)
+     - closed, run 29
    * - H8
      - The base is to leave 15 ps of setup at SS on every path for the wire
        that a patch adds, but ``signoff/tcb_spare_base.toml`` bounds only hold
@@ -472,7 +474,7 @@ the reference model run as ``test=case`` with the named case file.
        that closed at 6 ps would pass. The present base reads 19.8 ps in the
        flow and 23.5 ps in OpenSTA, so the margin holds by chance.
      - low
-     - A goal of at least 15 ps on the functional setup slack at SS in the
-       base's configuration, and the base's last repair aimed at 15 ps.
-     - open. Sign-off ``goals`` on the base would cover it.
-     - open
+     - The base's sign-off configuration holds setup at SS to 15 ps by a goal.
+     - the goal ``setup_slack_ns`` of at least 0.015 ns in
+       ``signoff/tcb_spare_base.toml``: 52.0 ps (run 27)
+     - closed, run 27

@@ -305,10 +305,10 @@ def assign(args):
     report += [f"  bit {bit}: {name} -> {spare} on net {net}" for name, spare, net, bit in tie_swaps]
     report.append(f"spares used: {len(chosen)}")
     for name in sorted(chosen, key=lambda n: chosen[n]):
-        master = cells[name][0]
+        master = design.components[chosen[name]].master
         x, y = position[name]
         report.append(f"  {chosen[name]} ({master}) for {name.split(':', 1)[1]} at {x:.1f} {y:.1f}")
-    counts = collections.Counter(cells[name][0] for name in chosen)
+    counts = collections.Counter(design.components[chosen[name]].master for name in chosen)
     report.append("by type: " + ", ".join(f"{master} {count}" for master, count in sorted(counts.items())))
     left = sum(len(pool) for pool in free.values())
     report.append(f"spares left free: {left}")
