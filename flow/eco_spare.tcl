@@ -62,7 +62,8 @@ proc free_cell {inst} {
     }
 }
 
-# revision bits move to the opposite tie beside them
+# Revision bits move to the opposite tie beside them: the two ties swap nets, so the old tie keeps
+# the opposite one's unloaded net.
 foreach swap $spare_ties {
     lassign $swap tie_name spare_name net_name
     set tie [find_inst $tie_name]
@@ -70,16 +71,26 @@ foreach swap $spare_ties {
     set net [find_net $net_name]
     free_cell $tie
     free_cell $spare
+    set tie_output {}
     foreach iterm [$tie getITerms] {
         if {[$iterm getNet] eq $net} {
-            $iterm disconnect
+            set tie_output $iterm
         }
     }
+    set spare_output {}
     foreach iterm [$spare getITerms] {
         if {[$iterm isOutputSignal]} {
-            $iterm connect $net
+            set spare_output $iterm
         }
     }
+    if {$tie_output eq {} || $spare_output eq {} || [$spare_output getNet] eq "NULL"} {
+        error "eco: revision tie $tie_name or its opposite $spare_name is not wired as the base has them"
+    }
+    set spare_net [$spare_output getNet]
+    $tie_output disconnect
+    $spare_output disconnect
+    $spare_output connect $net
+    $tie_output connect $spare_net
     $tie setDoNotTouch 1
     $spare setDoNotTouch 1
     puts "eco: revision tie $tie_name hands net $net_name to $spare_name"

@@ -181,6 +181,12 @@ foreach inst [$block getInsts] {
     if {![regexp {^u_host\.u_apb\.g_revision\\?\[(\d+)\\?\]\.u_bit\.(low|high)\.u_tie$} [$inst getName] -> bit level]} continue
     set opposite [expr {$level eq "low" ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
     set spare [odb::dbInst_create $block [$db findMaster $opposite] spare_id_$bit]
+
+    # The opposite tie drives a net of its own with no load, so that a revision that swaps the
+    # two ties' nets leaves both cells connected, as the sign-off counts cells.
+    set spare_net [odb::dbNet_create $block spare_id_${bit}_net]
+    [$spare findITerm [expr {$level eq "low" ? "H" : "L"}]] connect $spare_net
+    $spare_net setDoNotTouch 1
     lassign [$inst getLocation] x y
     $spare setLocation [expr {$x + round(0.6 * $dbu)}] $y
     $spare setPlacementStatus PLACED
