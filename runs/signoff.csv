@@ -59,3 +59,33 @@ tcb_rev2,setup_slack_ns,0.037811
 tcb_rev2,synth_cells,12054
 tcb_rev2,timed_endpoints,19540
 tcb_rev2,wire_length_um,492028
+tcb_rev3,bench_latency_cycles,13
+tcb_rev3,bench_mdesc_per_s,600.17
+tcb_rev3,cell_area_um2,2575.91
+tcb_rev3,core_area_um2,49044.5
+tcb_rev3,die_area_um2,50019.5
+tcb_rev3,excepted_endpoints,3113
+tcb_rev3,exceptions,16
+tcb_rev3,hold_slack_ns,0.007628
+tcb_rev3,max_delays_ns,0.833
+tcb_rev3,period_ns,0.833
+tcb_rev3,power_mw,152.589
+tcb_rev3,setup_slack_ns,0.052192
+tcb_rev3,synth_cells,12160
+tcb_rev3,timed_endpoints,19588
+tcb_rev3,wire_length_um,479208
+tcb_spare_base,bench_latency_cycles,13
+tcb_spare_base,bench_mdesc_per_s,600.17
+tcb_spare_base,cell_area_um2,2575.91
+tcb_spare_base,core_area_um2,49044.5
+tcb_spare_base,die_area_um2,50019.5
+tcb_spare_base,excepted_endpoints,3116
+tcb_spare_base,exceptions,16
+tcb_spare_base,hold_slack_ns,0.007791
+tcb_spare_base,max_delays_ns,0.833
+tcb_spare_base,period_ns,0.833
+tcb_spare_base,power_mw,152.567
+tcb_spare_base,setup_slack_ns,0.051958
+tcb_spare_base,synth_cells,12141
+tcb_spare_base,timed_endpoints,19577
+tcb_spare_base,wire_length_um,477981
