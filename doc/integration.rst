@@ -104,6 +104,21 @@ release 1.3's views reads them again. The views of release 1.3.1 are those
 of its release run, run 26 of the run records, from a clean checkout of
 commit 3ae082f, for all four layouts.
 
+Release 1.4 adds two layouts of the grade's clock and outline. The
+spare-cell base (``make base-handoff``, ``build/base``) has revision 2's
+function and ``ID``, the grade's constraints at 833 ps, and 18 clusters of
+spare cells and a tie cell of each polarity for every revision bit, so that a
+later change can be made in metal and vias alone (*Specification*, section
+Spare-cell base). Revision 3 (``make rev3-handoff``, ``build/rev3``) is such
+a change on the base's routed database: profile bit 10 keeps a yellow EF
+descriptor (*Interface*, section Revision 3) and ``ID`` reads 3. It uses 17
+spares and the opposite tie of revision bit 0, and adds, removes, moves and
+resizes no cell. Its GDS differs from the base's on M1 to M4 and V1 to V3
+only, so a chip team that has taped out the base makes revision 3 with those
+seven masks and keeps every base layer, V0, M5 to M7 and V4 to V6 (run 28).
+Both have release 1.0's die, outline, macro places, pins and pin order, and
+their views time the ports against 833 ps.
+
 Which layout to take, for each bin:
 
 .. list-table::
@@ -112,6 +127,12 @@ Which layout to take, for each bin:
    * - Bin and function
      - Layout
      - Views
+   * - 1.2 GHz, drop-red and yellow-pass bits
+     - revision 3 (release 1.4), a metal change of the spare-cell base
+     - ``build/rev3/handoff``
+   * - 1.2 GHz, drop-red bit, with spares for later metal changes
+     - the spare-cell base (release 1.4)
+     - ``build/base/handoff``
    * - 1.2 GHz, drop-red bit
      - the grade (release 1.3, signed off in 1.3.1)
      - ``build/g1200/handoff``
@@ -129,8 +150,9 @@ Which layout to take, for each bin:
 The grade also meets the 1.06 GHz constraints, with +119.8 ps of setup at
 SS (run 23), so a chip may run it at either clock, but its views are written
 at 833 ps.
-``ID`` reads 2 in every revision 2 layout, the grade's included; the bin is
-the clock that the chip supplies.
+``ID`` reads 2 in every revision 2 layout, the grade's and the spare-cell
+base's included, and 3 in revision 3; the bin is the clock that the chip
+supplies.
 
 The layout blocks M7 over the middle third so that the router keeps out of
 the reserved band. The abstract is written without that blockage, because the
@@ -384,6 +406,13 @@ hold 503, the ``pclk`` chains 286, on the same ports. The order within each
 chain is that of the reorder, from the latest clock leaf to the earliest, so
 a tester reads it from ``build/rev2/checks/scan/chains.txt``, which the
 scan-shift check writes from the final layout (runs 18 and 19).
+
+In the spare-cell base and revision 3 the ``clk`` chains also hold the 36
+spare flops, so chain 0 holds 508 flops and chains 1 to 5 hold 509, a
+pattern takes 509 shift cycles (5.09 us), and the ``pclk`` chains keep 286
+(run 27). Revision 3's six new registers are spare flops in those chains,
+so its chain order is the base's; ``build/base/checks/scan/chains.txt``
+and ``build/rev3/checks/scan/chains.txt`` give it.
 
 The scan-shift check of ``make signoff`` writes each chain's order and
 polarity to ``build/checks/scan/chains.txt``, for release 1.1's revision 2

@@ -1,9 +1,10 @@
 Release notes
 =============
 
-The slice is released as layouts of two revisions of one design. Revision 1
-is the function of release 1.0. Revision 2 adds the profile's drop-red bit
-and reads 2 in ``ID`` bits 7:0. Every release keeps the layouts of the
+The slice is released as layouts of three revisions of one design. Revision
+1 is the function of release 1.0. Revision 2 adds the profile's drop-red bit
+and reads 2 in ``ID`` bits 7:0. Revision 3 adds the yellow-pass bit and
+reads 3. Every release keeps the layouts of the
 releases before it, and its release run builds all of them from a clean
 checkout with ``make signoff RELEASE=1 THREADS=8``, each earlier routed DEF
 again byte for byte. Each figure below names the run of the run records that
@@ -17,6 +18,11 @@ power, and are estimates.
      - Adds
      - Release run
      - Commit
+   * - 1.4
+     - the grade's spare-cell base, and revision 3 as a metal-only change
+       of it
+     - run 29
+     - RELEASE_COMMIT
    * - 1.3.1
      - the grade signed off, and timing views written with the router's
        joint inputs off
@@ -38,6 +44,41 @@ power, and are estimates.
      - revision 1
      - run 15
      - 598a7d5
+
+Release 1.4
+-----------
+
+Release 1.4 holds six layouts, all built and judged by one ``make
+signoff``: the four of release 1.3.1, each rebuilt to the same routed DEF,
+and two new ones at the grade's clock on release 1.0's outline, macro
+places, pins and pin order.
+
+* The spare-cell base (``build/base``, runs 27 and 29) has revision 2's
+  function and ``ID``. Each revision bit comes from a tie cell of its own
+  with the opposite tie beside it, and 18 clusters of 18 spare cells (two
+  scan flops, twelve gate types and a delay cell) stand where the logic is
+  and near every register, 324 spares in all, 2.2% of the function's
+  cells. Every register is within 47.4 um of a spare flop. The spare flops
+  are in the ``clk`` chains, which hold 508 or 509 flops. The base's
+  netlist is proven equal to revision 2's RTL.
+* Revision 3 (``build/rev3``, runs 28 and 29) adds profile bit 10, which
+  keeps a yellow EF descriptor, and reads 3 in ``ID``. It is made on the
+  base's routed database from 17 spares and the opposite tie of revision
+  bit 0, with no cell added, removed, moved or resized. The changed nets
+  are routed below M5 with every other net held, and each changed net keeps
+  its wiring above M4. Its GDS differs from the base's on M1 to M4 and V1
+  to V3 only.
+
+The base leaves 52.0 ps of setup at SS and 7.8 ps of hold at FF, against
+the grade's 24.4 and 5.3 ps, for the wire that a metal-only change adds.
+Revision 3 keeps 52.2 ps and 8.2 ps. The *Specification* gives the spare
+plan and revision 3, and the *Design review* rows H1 to H8 the findings of
+its review, of which H2, H3 and H4 stay open.
+
+.. image:: layout_spare_base.png
+   :width: 480
+
+The base, with its spare cells marked (``make base-picture``).
 
 Release 1.3.1
 -------------

@@ -827,7 +827,8 @@ the revision's loads join that net.
 The revision number in ``ID`` bits 7:0 comes from eight tie cells, one a
 bit, each behind a wrapper (``tcb_id_bit``) under dont_touch, so synthesis
 keeps the bit as a net. The opposite tie of each is placed beside it, within
-2 um, with its output open. A new revision number moves each changed bit's
+2 um, driving a net of its own with no load, so that a revision that swaps
+the two ties' nets leaves both connected. A new revision number moves each changed bit's
 net from its tie to the opposite one, in metal. Every ``TIEHIx1`` and
 ``TIELOx1`` of the kit carries four LIG.LISD.S.7 markers of the kit's rule
 deck (run 23), so the base's 34 tie cells beyond the function's own
@@ -863,7 +864,8 @@ patch's gates are synthesized again onto the spare gates' types alone, and
 each gate and register is given the nearest free spare of its type to the
 nets that it reads and drives. Bit 0 of ``ID`` moves from its ``TIELOx1`` to
 the ``TIEHIx1`` beside it. No cell is added, removed, moved or resized, and
-no fill changes. Only nets whose pins change are routed again, on M2 to M4,
+no fill changes. The stage reads setup and hold at every flop pin on a
+changed net and stops on a miss, since it can add no hold buffer. Only nets whose pins change are routed again, on M2 to M4,
 and wiring that such a net holds on M5 and above is kept. The base layers
 (up to V0 and the cells' M1) stay as they are, and so do M5 to M7 with the
 vias V4 to V6, so the change costs only the masks of M1 to M4 and the vias

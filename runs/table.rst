@@ -309,3 +309,25 @@ area without fill.
      - 16,525, 16,549, 15,645, 15,774
      - 2,601, 2,605, 2,533, 2,562
      - ``26_release_1_3_1.rst``
+   * - 27
+     - 42a6091 to 58b6f61
+     - the grade's spare-cell base: revision bits on tie cells, 18 spare clusters, the whole flow and sign-off; SIGNOFF PASS
+     - +52.0 (sign-off); shift +80.2
+     - 0
+     - +7.8 (sign-off, FF)
+     - 0
+     - 0
+     - 15,694 and 350 spares
+     - 2,576
+     - ``27_spare_base.rst``
+   * - 28
+     - 290ee00 to 68b6a7c
+     - revision 3 in metal only on the base: 17 spares, changed nets routed below M5 with the rest held; SIGNOFF PASS with frozen
+     - +52.2 (sign-off)
+     - 0
+     - +7.6 (sign-off, FF)
+     - 0
+     - 0
+     - the base's
+     - 2,576
+     - ``28_rev3_metal_eco.rst``
