@@ -117,7 +117,10 @@ resizes no cell. Its GDS differs from the base's on M1 to M4 and V1 to V3
 only, so a chip team that has taped out the base makes revision 3 with those
 seven masks and keeps every base layer, V0, M5 to M7 and V4 to V6 (run 28).
 Both have release 1.0's die, outline, macro places, pins and pin order, and
-their views time the ports against 833 ps.
+their views time the ports against 833 ps. The views of release 1.4 are those of
+its release run, run 29 of the run records, from a clean checkout of commit
+68b6a7c, for all six layouts; those of the four earlier layouts are
+unchanged.
 
 Which layout to take, for each bin:
 

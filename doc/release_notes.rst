@@ -22,7 +22,7 @@ power, and are estimates.
      - the grade's spare-cell base, and revision 3 as a metal-only change
        of it
      - run 29
-     - RELEASE_COMMIT
+     - 68b6a7c
    * - 1.3.1
      - the grade signed off, and timing views written with the router's
        joint inputs off
@@ -69,9 +69,14 @@ places, pins and pin order.
   its wiring above M4. Its GDS differs from the base's on M1 to M4 and V1
   to V3 only.
 
+The release run, run 29, from a clean checkout of commit 68b6a7c, signed
+off all six configurations under the release bars, passed all 79 project
+checks, and rebuilt the four earlier routed DEFs byte for byte (121
+minutes at 8 threads).
+
 The base leaves 52.0 ps of setup at SS and 7.8 ps of hold at FF, against
 the grade's 24.4 and 5.3 ps, for the wire that a metal-only change adds.
-Revision 3 keeps 52.2 ps and 8.2 ps. The *Specification* gives the spare
+Revision 3 keeps 52.2 ps and 7.6 ps. The *Specification* gives the spare
 plan and revision 3, and the *Design review* rows H1 to H8 the findings of
 its review, of which H2, H3 and H4 stay open.
 

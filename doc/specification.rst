@@ -810,8 +810,10 @@ lands on a macro or in a halo. Most clusters therefore sit in the central
 column, where the classifier, transit stages, meter logic and verdict lie.
 The last six clusters go one by one to the register farthest from any
 cluster, which brings spares into the macro channels, to the meter gather
-registers, and to the ends of the data path. Every register is then at most
-50 um from a spare flop.
+registers, and to the ends of the data path. In the central column a
+cluster stands 10 to 24 um from its nearest neighbour, and the six that
+reach out stand 39 to 92 um from theirs (run 27). Every register is then
+at most 50 um from a spare flop.
 
 Each cluster's inputs are tied low through a ``TIELOx1`` of its own, which
 feeds nothing else, so a patch never takes a tie from live logic. Outputs

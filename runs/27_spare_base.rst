@@ -107,7 +107,7 @@ Both at 833 ps, sign-off figures of the base (this run) and of the grade
      - 2,533.3 and 42.6 um2
    * - Utilization
      - 49.32%
-     - 49.35%
+     - 49.35%, of which the spares' 42.6 um2 are 0.09 points
    * - SLVT share of the function's cells
      - 10.43%
      - 18.82% (spares 0%)

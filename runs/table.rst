@@ -331,3 +331,14 @@ area without fill.
      - the base's
      - 2,576
      - ``28_rev3_metal_eco.rst``
+   * - 29
+     - 68b6a7c
+     - release 1.4 from a clean checkout: all six layouts, ``make signoff RELEASE=1``; all six signed off, 79 of 79 project checks
+     - +58.4, +58.5, +37.8, +24.4, +52.0, +52.2 (sign-off)
+     - 0
+     - +3.2, +3.4, +5.5, +5.3, +7.8, +7.6 (sign-off, FF)
+     - 0
+     - 0
+     - 16,525, 16,549, 15,645, 15,774, 16,044, 16,044
+     - 2,601, 2,605, 2,533, 2,562, 2,576, 2,576
+     - ``29_release_1_4.rst``
