@@ -77,6 +77,15 @@ revision ties. The 42 that carry wire were routed:
     eco: FF setup wns 203.0 tns 0.0 hold wns 1.3 tns 0.0
     eco: changed flop pins, worst setup 312.0 ps at spare_c15_dff_0/D, worst hold 11.1 ps at spare_c01_dff_0/D
 
+The stage's own checks were seen to fail on bad inputs. The timing
+session, given constraints with 200 ps of hold uncertainty in a scratch
+folder, stopped with ``eco: changed flop pins, ... worst hold -170.9 ps at
+spare_c01_dff_0/D`` and ``eco: timing missed at a changed flop pin``. The
+routing session's check that every changed net is in one piece stopped on
+a deliberately broken splice during its development on a synthetic change
+of the grade's layout (0 markers and 0 opens on two such changes of 44 and
+68 nets otherwise).
+
 Masks
 -----
 
