@@ -198,6 +198,16 @@ comparison and its fault case.
 What was not checked
 --------------------
 
+Two more mutant draws on revision 3's RTL, with seeds 2 and 3 in a
+scratch configuration outside the sign-off, caught 29 of 30 and 28 of 30.
+Their six survivors lie in revision 2's logic, none on bit 10:
+``cmd_start`` stuck at 0 and ``offset == 5'd1`` inverted in
+``table_done`` of the dispatch unit, a lost reset of ``refresh_line`` in
+the slot unit, ``add_color`` inverted in the verdict, the clock of the APB
+read gate inverted, and walker bit 9 (known from run 07). They were not
+traced, and no test was added for them; the ``table_done`` one may show a
+gap in the bench.
+
 Hold on a new path is read by the stage and stops it on a miss, but the
 stage cannot yet mend one with a cluster's delay cell (design review, row
 H2). A later revision made on revision 3's database is not supported by
