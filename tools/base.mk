@@ -86,9 +86,9 @@ base-picture: base-layout
 # the base's netlist against revision 2's RTL: the revision bits on tie cells change no function
 G1200_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(G1200_SRC)/design.json 2>/dev/null)
 
-.PHONY: base-eqcheck-rev2 base-model-check base-spares base-spares-faults base-tie-cell-drc
+.PHONY: base-equivalence-rev2 base-model-check base-spares base-spares-faults base-tie-cell-drc
 
-base-eqcheck-rev2: base-synth g1200-source
+base-equivalence-rev2: base-synth g1200-source
 	@echo "tools/eqcheck/prove.py on $(BASE_SYNTH)/tcb.v against revision 2's RTL, job in $(BASE_DIR)/eqcheck_rev2"
 	python3 tools/eqcheck/prove.py --netlist $(BASE_SYNTH)/tcb.v --work $(BASE_DIR)/eqcheck_rev2 \
 		--threads $(SYNTH_THREADS) --libs $(SYNTH_LIBS) --rtl $(G1200_RTL)
