@@ -78,7 +78,7 @@ The grade's 26 RTL files are byte-identical to revision 2's patched copy
 (``cmp`` of ``build/g1200/src/rtl`` against ``build/eco/drop_red/src/rtl``),
 so no register moved and there is no RTL change to prove against revision
 2. The equivalence checker proved the grade's synthesized netlist equal to
-that RTL (``make eqcheck-synth`` with the grade's folders):
+that RTL (``make equivalence-synth`` with the grade's folders):
 
 .. code-block:: text
 

@@ -112,7 +112,7 @@ check g1200-tie-cells make g1200-tie-cell-drc THREADS="$threads"
 
 check signoff-spare-base signoff_pass tcb_spare_base
 check base-model make base-model-check
-check base-equals-rev2 make base-eqcheck-rev2 THREADS="$threads"
+check base-equals-rev2 make base-equivalence-rev2 THREADS="$threads"
 check base-scan-shift make base-scan-shift THREADS="$threads"
 check base-reset-xcheck make base-reset-xcheck THREADS="$threads"
 check base-reset-xcheck-netlist make base-reset-xcheck-netlist THREADS="$threads"

@@ -1,5 +1,4 @@
-# Revision 3 (release 1.4): profile bit 10 made on the spare-cell base's routed database in metal
-# and vias only, from the base's spares and the opposite tie of revision bit 0.
+# revision 3, metal-only on the spare-cell base
 include = "signoff/tcb_1200mhz.limits.toml"
 design = "build/rev3/src/design.json"
 patience = 3

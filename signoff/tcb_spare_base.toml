@@ -1,7 +1,4 @@
-# The spare-cell base of the 1.2 GHz grade (release 1.4): revision 2's function at 833 ps, with the
-# revision bits on tie cells of their own and spare clusters placed after global placement, so
-# that a later revision can be made in metal and vias only. Outline, macros, pins and pin order
-# are release 1.0's.
+# spare-cell base of the 1.2 GHz grade
 include = "signoff/tcb_1200mhz.limits.toml"
 design = "build/base/src/design.json"
 patience = 3
