@@ -17,14 +17,18 @@ LAYOUT_CELL_LEFS = $(foreach vt,L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)
 LAYOUT_ENV = PLATFORM_DIR=$(LAYOUT_PLATFORM) THREADS=$(LAYOUT_THREADS) \
 	TECH_LEF=$(abspath $(LAYOUT_TECH_LEF)) NETLIST=$(abspath $(LAYOUT_NETLIST)) SDC=$(abspath $(LAYOUT_SDC)) \
 	RESULTS_DIR=$(abspath $(LAYOUT_DIR)) \
-	$(foreach setting,SCAN_REORDER GATE_GRID TREE_NO_TIMING HOLD_DELAY_CELLS SPARE_CELLS,$(if $(filter 1,$($(setting))),$(setting)=1))
+	$(foreach setting,SCAN_REORDER GATE_GRID TREE_NO_TIMING HOLD_DELAY_CELLS SPARE_CELLS SPARE_PCLK SPARE_REGIONS COMPACT,$(if $(filter 1,$($(setting))),$(setting)=1))
+
+# the frozen outline: release 1.0's, or the compact derivative's
+OUTLINE_FILE ?= flow/outline.tcl
+FLOORPLAN_PLAN = $(if $(filter 1,$(COMPACT)),--plan compact)
 
 LAYOUT_SDC_FILES = $(sort $(LAYOUT_SDC) $(wildcard $(CONSTRAINTS_DIR)/*.sdc))
 
 FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) $(LAYOUT_TECH_LEF) tools/layout.mk tools/layout_stage.tcl \
-	$(addprefix flow/,setup.tcl floorplan.tcl macros.tcl pins.tcl scan_swap.tcl pdn.tcl) $(wildcard flow/outline.tcl)
+	$(addprefix flow/,setup.tcl floorplan.tcl macros.tcl pins.tcl scan_swap.tcl pdn.tcl spare_plan.tcl) $(wildcard $(OUTLINE_FILE))
 PLACE_INPUTS = $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_SDC_FILES) tools/layout.mk tools/layout_stage.tcl \
-	$(addprefix flow/,setup.tcl place.tcl scan_stitch.tcl scan_procs.tcl) $(if $(filter 1,$(SPARE_CELLS)),flow/spares.tcl)
+	$(addprefix flow/,setup.tcl place.tcl scan_stitch.tcl scan_procs.tcl) $(if $(filter 1,$(SPARE_CELLS)),flow/spares.tcl flow/spare_plan.tcl)
 
 .PHONY: floorplan place layout-picture check-floorplan freeze-outline layout-force
 
@@ -73,7 +77,7 @@ $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/2_place.def flow/picture.tcl
 
 $(LAYOUT_DIR)/check_floorplan.txt: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/2_place.def \
 		flow/check_floorplan.py flow/track_table.py flow/def_reader.py
-	python3 flow/check_floorplan.py $(addprefix --lef ,$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS)) \
+	python3 flow/check_floorplan.py $(FLOORPLAN_PLAN) $(addprefix --lef ,$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS)) \
 		--floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(LAYOUT_DIR)/2_place.def > $@.new \
 		|| { cat $@.new; rm -f $@.new; exit 1; }
 	python3 flow/track_table.py --lef $(LAYOUT_TECH_LEF) $(LAYOUT_DIR)/2_place.def > $(LAYOUT_DIR)/track_table.txt
@@ -90,11 +94,11 @@ freeze-outline: $(FLOORPLAN_INPUTS) flow/check_floorplan.py flow/def_reader.py
 	$(LAYPNR) --no-guess $(if $(strip $(LAYOUT_ALLOW)),--allow $(LAYOUT_ALLOW)) \
 		--run-record $(LAYOUT_FREEZE_DIR)/1_floorplan.json -exit tools/layout_stage.tcl \
 		> $(LAYOUT_FREEZE_DIR)/1_floorplan.log 2>&1 || { tail -n 30 $(LAYOUT_FREEZE_DIR)/1_floorplan.log; exit 1; }
-	python3 flow/check_floorplan.py --outline none $(addprefix --lef ,$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS)) \
+	python3 flow/check_floorplan.py --outline none $(FLOORPLAN_PLAN) $(addprefix --lef ,$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS)) \
 		--floorplan $(LAYOUT_FREEZE_DIR)/1_floorplan.def > $(LAYOUT_FREEZE_DIR)/check_floorplan.txt \
 		|| { cat $(LAYOUT_FREEZE_DIR)/check_floorplan.txt; exit 1; }
-	cp $(LAYOUT_FREEZE_DIR)/outline.tcl flow/outline.tcl
-	@grep "^floorplan:" $(LAYOUT_FREEZE_DIR)/1_floorplan.log
-	@echo "flow/outline.tcl now holds the outline; commit it to freeze"
+	cp $(LAYOUT_FREEZE_DIR)/outline.tcl $(OUTLINE_FILE)
+	@grep "^floorplan:\|^macros: [a-z]" $(LAYOUT_FREEZE_DIR)/1_floorplan.log
+	@echo "$(OUTLINE_FILE) now holds the outline; commit it to freeze"
 
 layout-force:
