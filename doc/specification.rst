@@ -875,3 +875,184 @@ V1 to V3.
 
 The six registers of bit 10 are spare scan flops and stay in their chains,
 so scan shift loads and observes them as it does every other flop.
+
+Compact derivative
+------------------
+
+The compact derivative is revision 3's function in a smaller die, as a chip
+team asks for once a first tape-out has shown the block's size. It has
+revision 3's synthesized netlist, the 1.2 GHz grade's constraints at
+833 ps, its ports, port budgets and SRAM power figures, and the grade's
+four flow settings, and it is a new spare-cell base. The die may take at
+most 44,000 um\ :sup:`2`, 12% less than release 1.0's.
+
+Outline
+~~~~~~~
+
+The outline is derived as in *Floorplan*, at 55% instead of 48%. Revision
+3's cells after synthesis and scan take 2,179.2 um\ :sup:`2`, the spare
+clusters 46.9 um\ :sup:`2` and the macros 21,380.5 um\ :sup:`2`, so the core
+needs 42,921 um\ :sup:`2`. At aspect 1.4 that is 648 rows (174.96 um) by
+4,543 sites (245.322 um), and the die, with the 1.08 um margin, is
+247.482 x 177.120 um, or 43,834 um\ :sup:`2`. The thirds lie at x = 82.494
+and 164.988 um. ``COMPACT=1`` selects the 55% and the compact's own frozen
+outline file, and the floorplan check holds the compact to 55 +/- 0.5% and
+aspect 1.4 +/- 0.01.
+
+Macro plan
+~~~~~~~~~~
+
+Each third is 5.6 um narrower than at 48%. The west third then has
+76.414 um from the core edge to the strip at W/3, and its five columns with
+the input stage rows and halos need 80.59 um with the gather channel at its
+least width of 12 um. The profile tables therefore move into the middle
+third. The profile is read with the subscriber field from the input stage
+and its word gives the template index, so in the data flow it stands
+between the input stage and the templates. The middle third holds the input
+stage cells in any case, since the placer draws them there (run 27). The
+banks keep the outer thirds, under the M7 straps that feed their 52 mW.
+
+Without the profile column the west third mirrors the east one. Each has
+4 um of rows at its core edge, where the descriptor or verdict pins meet
+their first register, then the outer meter column, the gather channel, the
+inner meter column, the counter column and the strip. The gather channels
+widen from 13.4 to 18.2 um. The verdict FIFO does not need rows at the east
+edge, because the placer puts it in the middle third (431 of its 571 cells
+at x = 100 to 120 um in run 27), so the east edge keeps the same 4 um as
+the west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column, west to east
+     - Width (um)
+     - Reason
+   * - edge rows, halo
+     - 6.05
+     - the first registers of the descriptor pins
+   * - meter banks 0 and 1 (MY)
+     - 16.72
+     - pins east
+   * - gather channel
+     - 18.16
+     - what is left, at least 12 um
+   * - meter banks 2 and 3 (R0), halo
+     - 18.72
+     - pins west
+   * - counter banks 0 to 3 (MY)
+     - 16.72
+     - pins east, facing the strip at W/3
+   * - profile tables (MY)
+     - 8.36
+     - against the strip at W/3, pins east
+   * - profile pin channel
+     - 8.38
+     - at least 6 um, and half of what the middle third leaves
+   * - templates (MY over R180)
+     - 33.25
+     - pins east
+   * - comparator strip
+     - 22.46
+     - at least 20 um, and the other half
+
+The east third mirrors the west, with 4.07 um of rows at the east core
+edge. The 4 um of rows is the same least width that the 48% plan keeps in
+front of the profile tables.
+
+The meter columns (2 x 84 um and a halo) stand flush north and leave
+4.6 um along the south edge; the counter columns (4 x 42 um and three halos)
+leave 0.5 um. The scan and APB wiring there runs on M5 over the macros. The
+profile tables stand flush north beside the templates, and the BA map and
+the rewrite table follow under the east end of the comparator strip as at
+48%, 11.3 um above the south edge. A macro that the placement tool snaps up
+onto its pin tracks, into the halo of the macro above it in a stack, goes
+one row lower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - x (um)
+     - y (um)
+   * - meter 0, 1
+     - MY
+     - 7.128
+     - 91.800, 5.670
+   * - meter 2, 3
+     - R0
+     - 42.012
+     - 91.800, 5.670
+   * - counter 0 to 3
+     - MY
+     - 60.750
+     - 133.920, 89.640, 45.630, 1.620
+   * - profile 0, 1
+     - MY
+     - 87.534
+     - 133.920, 89.640
+   * - template 0
+     - MY
+     - 104.274
+     - 129.060
+   * - template 1
+     - R180
+     - 104.274
+     - 80.190
+   * - BA map
+     - R0
+     - 149.148
+     - 36.180
+   * - rewrite table
+     - R0
+     - 140.778
+     - 12.420
+   * - counter 4 to 7
+     - R0
+     - 169.992
+     - 133.920, 89.640, 45.630, 1.620
+   * - meter 4, 5
+     - MY
+     - 188.730
+     - 91.800, 5.670
+   * - meter 6, 7
+     - R0
+     - 223.614
+     - 91.800, 5.670
+
+Pins and grid
+~~~~~~~~~~~~~
+
+Descriptor and verdict pins keep their order and edges on M4, spread over
+the middle half of the 177.12 um edges. The 98 descriptor pins then stand
+0.913 um apart, 19 M4 tracks of 48 nm, against 0.976 um at 48%, and the 34
+verdict pins 2.68 um apart. APB, clock, reset and test pins stay on M5 at
+the south edge, the APB group between W/3 + 8 um and the centre.
+
+The grid is that of *Power grid*, placed by the same script from the
+compact's outline. Each outer third keeps eight M7 pairs at 10.8 um, the
+innermost against the band, so the M7 grid takes about 8.7% of all M7
+tracks, under 20%. The middle third is fed over M6 from pairs 82.8 um apart
+instead of 90.1 um. It now also draws the two profile tables (3.4 mW at the
+grade's figures), so its current rises by about 14% while the span shortens
+by 8%. The block keeps its IR share of 1.5% per rail, which the compact's
+sign-off holds as a goal.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare plan is the base's: 2% of revision 3's 15,800 cells gives 18
+clusters of the same 18 spares, 12 by logic density on 6 by 4 tiles of the
+compact's core and 6 at the farthest registers, with a reach bound of
+50 um from any register to a spare flop. Two more clusters have their flops
+on ``pclk`` (design review, row H4). The APB engine's registers run from
+the south edge up to y = 110 um, so they are shared out from south to
+north, and each of the two clusters stands on the register nearest to the
+centre of its share. Every APB register is then within the same 50 um of a
+``pclk`` spare flop, where one cluster at the centre of all of them left
+registers 85 um away. ``SPARE_PCLK=1`` adds them, which makes 20 clusters
+and 360 spares. The metal-only change stops on a patch register whose clock
+no free spare flop has.
+The revision bits stay on their tie cells, and ``ID`` reads 3. The base's
+margins for a metal-only change stay, as goals of the compact's sign-off:
+15 ps of setup at SS and 3.2 ps of hold at FF.

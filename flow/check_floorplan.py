@@ -17,6 +17,12 @@ PIN_EDGE_DEPTH = 6.0
 STRIP_HALF_WIDTH = 5.0
 COMPARATOR_STRIP = 20.0
 EAST_EDGE_ROWS = 12.0
+
+# the compact derivative: 55% of the core, profile tables in the middle third, and rows of the
+# least input stage width at both core edges
+COMPACT_UTILIZATION = 55.0
+COMPACT_EDGE_ROWS = 4.0
+COMPACT = False
 MIDDLE_SPAN = (0.2, 0.8)
 CHAIN_DOMAINS = ["clk"] * 6 + ["pclk"] * 2
 SCAN_ENABLE_FANOUT = 128
@@ -119,7 +125,7 @@ class Floorplan:
 
 def check_settings(report, flow_dir, library):
     floorplan_script = (flow_dir / "floorplan.tcl").read_text()
-    utilization = re.search(r"^set utilization ([\d.]+)", floorplan_script, re.M)
+    utilization = re.search(r"^%sset utilization ([\d.]+)" % ("    " if COMPACT else ""), floorplan_script, re.M)
     aspect = re.search(r"^set aspect ([\d.]+)", floorplan_script, re.M)
     report.check("settings.utilization", utilization is not None and abs(float(utilization.group(1)) * 100 - UTILIZATION) < 1e-6,
                  f"floorplan sizes for {utilization.group(1) if utilization else 'nothing'}")
@@ -245,14 +251,21 @@ def check_macros(report, plan):
         if box(wrapper)[0] < plan.third or box(wrapper)[2] > plan.two_thirds:
             misplaced.append(f"{wrapper} not in the middle third")
     for wrapper in ("u_profile_sram_0", "u_profile_sram_1"):
-        if beside(wrapper, "west") or box(wrapper)[2] > plan.third:
+        if COMPACT and (box(wrapper)[0] < plan.third or box(wrapper)[2] > plan.two_thirds):
+            misplaced.append(f"{wrapper} not in the middle third")
+        if not COMPACT and (beside(wrapper, "west") or box(wrapper)[2] > plan.third):
             misplaced.append(f"{wrapper} not at the west edge")
     east_edge = max(box(f"u_meter_sram_{bank}")[2] for bank in range(4, 8))
-    if plan.core[2] - east_edge < EAST_EDGE_ROWS:
+    west_edge = min(box(f"u_meter_sram_{bank}")[0] for bank in range(0, 4))
+    edge_rows = [plan.core[2] - east_edge - HALO, west_edge - plan.core[0] - HALO]
+    if COMPACT and min(edge_rows) < COMPACT_EDGE_ROWS - 1e-3:
+        misplaced.append(f"rows of {edge_rows[1]:.2f} um west and {edge_rows[0]:.2f} um east of the meter banks")
+    if not COMPACT and plan.core[2] - east_edge < EAST_EDGE_ROWS:
         misplaced.append(f"{plan.core[2] - east_edge:.2f} um east of the meter banks for the verdict FIFO")
+    where = "middle" if COMPACT else "west"
     report.expect_none("floorplan.regions", misplaced,
-                       "banks in the outer thirds, templates, BA map and rewrite table in the middle, profile west, "
-                       f"{plan.core[2] - east_edge:.2f} um east of the banks for the verdict FIFO")
+                       f"banks in the outer thirds, templates, BA map and rewrite table in the middle, profile {where}, "
+                       f"{plan.core[2] - east_edge:.2f} um east of the banks")
 
     columns = []
     for side, banks, facing in (("west", range(0, 4), "east"), ("east", range(4, 8), "west")):
@@ -562,7 +575,12 @@ def main():
     parser.add_argument("--flow", default=str(Path(__file__).resolve().parent), help="folder of the flow scripts")
     parser.add_argument("--outline", help="frozen outline to hold the floorplan to, by default outline.tcl of the flow "
                         "if it exists, or none")
+    parser.add_argument("--plan", choices=["release", "compact"], default="release", help="macro plan and utilization")
     arguments = parser.parse_args()
+    global COMPACT, UTILIZATION
+    COMPACT = arguments.plan == "compact"
+    if COMPACT:
+        UTILIZATION = COMPACT_UTILIZATION
 
     library = Library()
     for path in arguments.lef:
@@ -570,7 +588,8 @@ def main():
     report = Report()
     check_settings(report, Path(arguments.flow), library)
 
-    outline = Path(arguments.flow) / "outline.tcl" if arguments.outline is None else Path(arguments.outline)
+    default_outline = "outline_compact.tcl" if COMPACT else "outline.tcl"
+    outline = Path(arguments.flow) / default_outline if arguments.outline is None else Path(arguments.outline)
     if arguments.outline == "none":
         outline = None
 

@@ -19,6 +19,25 @@ foreach inst [$block getInsts] {
 
 set utilization 0.48
 set aspect 1.4
+set outline_file $flow_dir/outline.tcl
+
+# the compact derivative: the same aspect at 55%, frozen in an outline of its own
+if {[info exists ::env(COMPACT)]} {
+    set utilization 0.55
+    set outline_file $flow_dir/outline_compact.tcl
+}
+
+# spare cells are placed after the floorplan, so the outline allows for them here
+if {[info exists ::env(SPARE_CELLS)]} {
+    source $flow_dir/spare_plan.tcl
+    set cluster_area [expr {[master_area TIELOx1_ASAP7_75t_L 1] / double($dbu * $dbu)}]
+    foreach {kind master_name count} $spare_mix {
+        set cluster_area [expr {$cluster_area + [master_area $master_name $count] / double($dbu * $dbu)}]
+    }
+    set spare_area [expr {($spare_clusters + $pclk_clusters) * $cluster_area}]
+    puts [format "floorplan: %d spare clusters, %.1f um2" [expr {$spare_clusters + $pclk_clusters}] $spare_area]
+    set cell_area [expr {$cell_area + $spare_area}]
+}
 
 # margins of the macro plan, used again by macros.tcl
 set site_width 0.054
@@ -33,7 +52,6 @@ set least_output_rows 10.0
 
 # The outline is frozen at RTL freeze. Until then it follows the netlist, and
 # OUTLINE_DERIVE set makes it follow the netlist again for a new freeze.
-set outline_file $flow_dir/outline.tcl
 if {[file exists $outline_file] && ![info exists ::env(OUTLINE_DERIVE)]} {
     source $outline_file
     lassign $core_area core_left core_bottom core_right core_top
@@ -41,7 +59,7 @@ if {[file exists $outline_file] && ![info exists ::env(OUTLINE_DERIVE)]} {
     set core_height [expr {$core_top - $core_bottom}]
     set die_width [expr {[lindex $die_area 2] - [lindex $die_area 0]}]
     set die_height [expr {[lindex $die_area 3] - [lindex $die_area 1]}]
-    puts "floorplan: outline frozen in flow/outline.tcl"
+    puts "floorplan: outline frozen in [file tail $outline_file]"
 } else {
     set core_target [expr {($cell_area + $macro_area) / $utilization}]
     set core_height [expr {round(sqrt($core_target / $aspect) / $row_height) * $row_height}]

@@ -41,6 +41,23 @@ proc place_sram {wrapper master_name x y orient} {
     # without -exact the macro snaps so that its M4 pins fall on routing tracks, a move of a
     # few nanometres that the router needs to reach every pin
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+
+    # That snap can move a macro up by most of a track, into the halo of the one above it in a
+    # stack; such a macro goes one row lower.
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach other [[ord::get_db_block] getInsts] {
+        if {$other eq $inst || ![[$other getMaster] isBlock] || [$other getPlacementStatus] ne "FIRM"} continue
+        set box [$inst getBBox]
+        set other_box [$other getBBox]
+        set gap_x [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax])}]
+        set gap_y [expr {[$other_box yMin] - [$box yMax]}]
+        if {$gap_x < 0 && $gap_y >= 0 && $gap_y < round($::halo * $dbu)} {
+            set y [expr {$y - $::row_height}]
+            $inst setPlacementStatus PLACED
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+            break
+        }
+    }
     $inst setPlacementStatus FIRM
     puts [format "macros: %-22s %-16s %-4s at %8.3f %8.3f" $wrapper $master_name $orient $x $y]
 }
@@ -59,7 +76,21 @@ set meter_west_outer_x [snap [expr {$profile_x + $profile_width + $halo}] $core_
 set counter_west_x [snap [expr {$third - $strip_half - $counter_width}] $core_left $site_width down]
 set meter_west_inner_x [snap [expr {$counter_west_x - $halo - $meter_width}] $core_left $site_width down]
 set gather_width [expr {$meter_west_inner_x - $meter_west_outer_x - $meter_width}]
-puts [format "macros: input stage rows beside the profile tables %.3f um" [expr {$profile_x - $halo - $core_left}]]
+set profile_column west
+
+# A third too narrow for the profile column and a gather channel of its least width moves the
+# profile tables into the middle third, between the input stage and the templates that their
+# words address. The outer thirds then mirror each other, each with rows at its core edge.
+if {$gather_width < $least_gather_width - 1e-6} {
+    set profile_column middle
+    set meter_west_outer_x [snap [expr {$core_left + $least_input_rows + $halo}] $core_left $site_width up]
+    set gather_width [expr {$meter_west_inner_x - $meter_west_outer_x - $meter_width}]
+    set least_output_rows $least_input_rows
+    puts [format "macros: profile tables in the middle third, rows at the west core edge %.3f um" \
+        [expr {$meter_west_outer_x - $halo - $core_left}]]
+} else {
+    puts [format "macros: input stage rows beside the profile tables %.3f um" [expr {$profile_x - $halo - $core_left}]]
+}
 puts [format "macros: gather channels %.3f um" $gather_width]
 if {$gather_width < $least_gather_width - 1e-6} {
     error "macros: gather channel narrower than $least_gather_width um"
@@ -106,18 +137,32 @@ for {set bank 0} {$bank < 8} {incr bank} {
 }
 
 # profile tables at the west edge, pins facing the input stage
-foreach index {0 1} y [stack_down $core_top $profile_height 2] {
-    place_sram u_profile_sram_$index fakeram7_256x32 $profile_x $y R0
+if {$profile_column eq "west"} {
+    foreach index {0 1} y [stack_down $core_top $profile_height 2] {
+        place_sram u_profile_sram_$index fakeram7_256x32 $profile_x $y R0
+    }
 }
 
 # rule templates stacked, both pin edges east, and centred with their comparator strip between
 # the strips at W/3 and 2W/3. Template 0 on top in MY and template 1 below in R180 bring both
 # read-data groups, the lowest 12.3 um of each pin edge, together at the middle of the stack.
 set middle_room [expr {$third - 2 * $strip_half - $template_width - $comparator_strip}]
+set middle_left [expr {$third + $strip_half}]
+
+# profile tables in the middle third: a column against the strip at W/3, pins east and 6 um clear
+# of the templates, which move east by as much
+if {$profile_column eq "middle"} {
+    set profile_x [snap $middle_left $core_left $site_width up]
+    foreach index {0 1} y [stack_down $core_top $profile_height 2] {
+        place_sram u_profile_sram_$index fakeram7_256x32 $profile_x $y MY
+    }
+    set middle_left [expr {$profile_x + $profile_width + $least_input_rows + $halo}]
+    set middle_room [expr {$middle_room - ($middle_left - $third - $strip_half)}]
+}
 if {$middle_room < -1e-6} {
     error "macros: no room for the templates and a $comparator_strip um comparator strip"
 }
-set template_x [snap [expr {$third + $strip_half + $middle_room / 2}] $core_left $site_width down]
+set template_x [snap [expr {$middle_left + $middle_room / 2}] $core_left $site_width down]
 lassign [stack_down $core_top $template_height 2] template_top_y template_low_y
 place_sram u_template_sram_0 fakeram7_64x256 $template_x $template_top_y MY
 place_sram u_template_sram_1 fakeram7_64x256 $template_x $template_low_y R180

@@ -28,7 +28,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--plan", default="flow/spares.tcl")
+    parser.add_argument("--plan", default="flow/spare_plan.tcl")
+    parser.add_argument("--pclk-clusters", type=int, default=0, help="clusters whose flops are on pclk, numbered last")
     parser.add_argument("--max-distance", type=float, required=True,
                         help="largest distance in um from any register to the nearest spare flop")
     parser.add_argument("--pipeline", nargs="+", default=["u_classifier.", "u_transit.", "u_verdict."],
@@ -42,6 +43,8 @@ def main():
     design = Design(args.def_file)
     units = design.units
     clusters, mix = plan(args.plan)
+    clk_clusters = clusters
+    clusters += args.pclk_clusters
     failures = []
 
     # pins on each net, and nets on each pin
@@ -92,6 +95,25 @@ def main():
                         stack.append(output)
         return True
 
+    # the clock port behind a clock pin, through the tree's buffers, inverters and gates
+    def clock_port(net):
+        for _ in range(64):
+            driver = None
+            for component, pin in pins_of.get(net, []):
+                if component == "PIN":
+                    return pin
+                macro = library.macros[design.components[component].master]
+                if macro.pins.get(pin, {}).get("direction") == "OUTPUT":
+                    driver = (component, macro)
+            if driver is None:
+                return None
+            component, macro = driver
+            source = "CLK" if "CLK" in macro.pins else "A"
+            net = net_of.get((component, source))
+            if net is None:
+                return None
+        return None
+
     # inputs on the cluster's tie and outputs open, unless a revision wired them up
     used = collections.Counter()
     free = collections.Counter()
@@ -107,8 +129,10 @@ def main():
             if direction["direction"] == "OUTPUT" and net is not None and not scan_link(name, net):
                 open_outputs = False
         if component.master.startswith("SDF"):
-            if net_of.get((name, "CLK")) is None:
-                failures.append(f"spare flop {name} has no clock")
+            clock = clock_port(net_of.get((name, "CLK")))
+            wanted = "clk" if cluster < clk_clusters else "pclk"
+            if clock != wanted:
+                failures.append(f"spare flop {name} is clocked from {clock}, not {wanted}")
             if net_of.get((name, "SE")) is None or net_of.get((name, "SI")) is None:
                 failures.append(f"spare flop {name} is in no scan chain")
         if tied and open_outputs:
@@ -141,6 +165,9 @@ def main():
 
     # reach of the spare flops from the classifier-to-verdict registers
     flops = [(c.x / units, c.y / units) for n, c in spares.items() if c.master.startswith("SDF")]
+    pclk_flops = [(c.x / units, c.y / units) for n, c in spares.items()
+                  if c.master.startswith("SDF") and int(SPARE.match(n).group(1)) >= clk_clusters]
+    apb_worst = (0.0, "")
     worst = (0.0, "")
     farthest = (0.0, "")
     for name, component in design.components.items():
@@ -152,10 +179,18 @@ def main():
             farthest = (distance, name)
         if name.startswith(tuple(args.pipeline)) and distance > worst[0]:
             worst = (distance, name)
+        if pclk_flops and name.startswith("u_host.u_apb."):
+            distance = min(math.hypot(x - fx, y - fy) for fx, fy in pclk_flops)
+            if distance > apb_worst[0]:
+                apb_worst = (distance, name)
     if not flops:
         failures.append("no spare flop")
     elif farthest[0] > args.max_distance:
         failures.append(f"register {farthest[1]} is {farthest[0]:.1f} um from the nearest spare flop")
+    if args.pclk_clusters and not pclk_flops:
+        failures.append("no spare flop on pclk")
+    elif apb_worst[0] > args.max_distance:
+        failures.append(f"APB register {apb_worst[1]} is {apb_worst[0]:.1f} um from the nearest pclk spare flop")
 
     # spares counted apart from the function's cells
     area = collections.Counter()
@@ -177,6 +212,8 @@ def main():
     print(f"largest distance from a classifier-to-verdict register to a spare flop {worst[0]:.1f} um ({worst[1]})")
     print(f"largest distance from any register to a spare flop {farthest[0]:.1f} um ({farthest[1]}), "
           f"bound {args.max_distance:g} um")
+    if args.pclk_clusters:
+        print(f"pclk spare flops {len(pclk_flops)}, largest distance from an APB register {apb_worst[0]:.1f} um ({apb_worst[1]})")
     print("free spares: " + ", ".join(f"{m} {n}" for m, n in sorted(free.items())))
     if args.used:
         print(f"used spares {sum(used.values())}: " + ", ".join(f"{m} {n}" for m, n in sorted(used.items())))

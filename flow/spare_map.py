@@ -152,11 +152,29 @@ def assign(args):
         points = [place[comp] for comp, pin in pins_of.get(net, []) if comp in place]
         return points
 
-    # spares by type
+    # the clock port behind a clock pin, through the tree's buffers, inverters and gates
+    def clock_port(net):
+        for _ in range(64):
+            driver = None
+            for comp, pin in pins_of.get(net, []):
+                if comp == "PIN":
+                    return pin
+                if pin in ("Y", "GCLK"):
+                    driver = (comp, "A" if pin == "Y" else "CLK")
+            if driver is None:
+                return None
+            net = next((n for n, pins in pins_of.items() if driver in pins), None)
+        return None
+
+    # spares by type, and spare flops by type and clock
     free = collections.defaultdict(list)
     for name, component in design.components.items():
         if SPARE.match(name):
-            free[component.master].append(name)
+            master = component.master
+            if master.startswith("SDF"):
+                clock_net = next((n for n, pins in pins_of.items() if (name, "CLK") in pins), None)
+                master = (master, clock_port(clock_net))
+            free[master].append(name)
     for names in free.values():
         names.sort()
 
@@ -240,16 +258,22 @@ def assign(args):
                 points.extend(position[other] for other in readers[key] if other != name)
             if points:
                 position[name] = centre(points)
+    # A register takes a spare flop of its own clock, which must be a port's free-running clock,
+    # since a spare flop hangs on the tree as a plain sink.
+    clocks = {}
     for register in patch["registers"]:
-        clock = register["pins"].get("CLK")
-        if clock != ["layout", "clk"]:
-            sys.exit(f"spare_map: register {register['name']} is clocked by {clock}; the spare flops are on clk")
+        kind, clock = register["pins"].get("CLK", [None, None])
+        if kind != "layout" or not any(key[1] == clock for key in free if isinstance(key, tuple)):
+            have = sorted({key[1] for key in free if isinstance(key, tuple) and free[key]})
+            sys.exit(f"spare_map: register {register['name']} is clocked by {kind} net {clock}; "
+                     f"the free spare flops are on {', '.join(str(c) for c in have) or 'no clock'}")
+        clocks[f"register:{register['name']}"] = clock
     chosen = {}
     order = sorted(cells, key=lambda n: (not n.startswith("register:"), n))
     for name in order:
         master = cells[name][0]
         if master.startswith("DFFHQN"):
-            master = "SDFHx1_ASAP7_75t_L"
+            master = ("SDFHx1_ASAP7_75t_L", clocks[name])
         pool = free.get(master)
         if not pool:
             sys.exit(f"spare_map: no free spare of type {master} for {name}")

@@ -1,22 +1,5 @@
 # spare cells: clusters where the logic is, placed after global placement
-set spare_clusters 18
-set reach_clusters 6
-set spare_mix {
-    dff SDFHx1_ASAP7_75t_L 2
-    inv INVx1_ASAP7_75t_L 2
-    buf BUFx2_ASAP7_75t_L 1
-    nand NAND2x1_ASAP7_75t_L 2
-    nor NOR2x1_ASAP7_75t_L 2
-    aoi21 AOI21x1_ASAP7_75t_L 1
-    oai21 OAI21x1_ASAP7_75t_L 1
-    aoi22 AOI22x1_ASAP7_75t_L 1
-    oai22 OAI22x1_ASAP7_75t_L 1
-    ao22 AO22x1_ASAP7_75t_L 1
-    xor XOR2x1_ASAP7_75t_L 1
-    and AND2x2_ASAP7_75t_L 1
-    or OR2x2_ASAP7_75t_L 1
-    delay HB1xp67_ASAP7_75t_L 1
-}
+source $flow_dir/spare_plan.tcl
 set tiles_x 6
 set tiles_y 4
 
@@ -121,17 +104,56 @@ for {set index 0} {$index < $reach_clusters} {incr index} {
     lappend centres [lrange $farthest 1 2]
 }
 
+# The pclk clusters share the APB engine's registers out from south to north, and each stands
+# on the register nearest to the centre of its share, so that a change of the APB registers has
+# spare flops of its own clock.
+set clocks [lrepeat [llength $centres] clk]
+if {$pclk_clusters} {
+    set apb_registers {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL" && [regexp {^u_host\.u_apb\.} [$inst getName]]} {
+            lappend apb_registers [$inst getLocation]
+        }
+    }
+    if {$apb_registers eq {}} {
+        error "spares: no register of the APB engine"
+    }
+    set apb_registers [lsort -integer -index 1 $apb_registers]
+    set size [llength $apb_registers]
+    for {set part 0} {$part < $pclk_clusters} {incr part} {
+        set group [lrange $apb_registers [expr {$part * $size / $pclk_clusters}] [expr {($part + 1) * $size / $pclk_clusters - 1}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach register $group {
+            set sum_x [expr {$sum_x + [lindex $register 0]}]
+            set sum_y [expr {$sum_y + [lindex $register 1]}]
+        }
+        set mean_x [expr {$sum_x / [llength $group]}]
+        set mean_y [expr {$sum_y / [llength $group]}]
+        set best {}
+        foreach register $group {
+            set distance [expr {abs([lindex $register 0] - $mean_x) + abs([lindex $register 1] - $mean_y)}]
+            if {$best eq {} || $distance < [lindex $best 0]} {
+                set best [list $distance {*}$register]
+            }
+        }
+        lappend centres [lrange $best 1 2]
+        lappend clocks pclk
+    }
+}
+
 # Clusters, inputs on a tie cell of their own, outputs open, gates under dont_touch. The flops
 # are scan flops, which the stitch puts into the chains, so that a revision's registers are
 # scanned.
-set clock_net [$block findNet clk]
 set scan_enable [$block findNet scan_en]
 set row_height [expr {round(0.270 * $dbu)}]
 set spare_count 0
 set spare_cells {}
 set cluster 0
-foreach centre $centres {
+foreach centre $centres clock $clocks {
     lassign $centre centre_x centre_y
+    set clock_net [$block findNet $clock]
     set prefix [format "spare_c%02d" $cluster]
     set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] ${prefix}_tie]
     set tie_net [odb::dbNet_create $block ${prefix}_tie_net]
@@ -139,6 +161,7 @@ foreach centre $centres {
     $tie setLocation $centre_x $centre_y
     $tie setPlacementStatus LOCKED
     $tie setDoNotTouch 1
+    set cluster_first [llength $spare_cells]
     lappend spare_cells $tie
     set slot 1
     foreach {kind master_name count} $spare_mix {
@@ -170,7 +193,24 @@ foreach centre $centres {
         }
     }
     $tie_net setDoNotTouch 1
-    puts [format "spares: cluster %s at %.2f %.2f" $prefix [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
+    puts [format "spares: cluster %s on %s at %.2f %.2f" $prefix $clock [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
+
+    # A cluster that stands in a gather channel joins the channel's region, which would push it
+    # out into the next free rows otherwise.
+    if {[info exists ::env(SPARE_REGIONS)]} {
+        foreach group [$block getGroups] {
+            set region [$group getRegion]
+            if {$region eq "NULL"} continue
+            foreach box [$region getBoundaries] {
+                if {$centre_x >= [$box xMin] && $centre_x <= [$box xMax] && $centre_y >= [$box yMin] && $centre_y <= [$box yMax]} {
+                    foreach inst [lrange $spare_cells $cluster_first end] {
+                        $group addInst $inst
+                    }
+                    puts "spares: cluster $prefix joins [$group getName]"
+                }
+            }
+        }
+    }
     incr cluster
 }
 
