@@ -17,7 +17,8 @@ LAYOUT_CELL_LEFS = $(foreach vt,L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)
 LAYOUT_ENV = PLATFORM_DIR=$(LAYOUT_PLATFORM) THREADS=$(LAYOUT_THREADS) \
 	TECH_LEF=$(abspath $(LAYOUT_TECH_LEF)) NETLIST=$(abspath $(LAYOUT_NETLIST)) SDC=$(abspath $(LAYOUT_SDC)) \
 	RESULTS_DIR=$(abspath $(LAYOUT_DIR)) \
-	$(foreach setting,SCAN_REORDER GATE_GRID TREE_NO_TIMING HOLD_DELAY_CELLS SPARE_CELLS SPARE_PCLK SPARE_REGIONS COMPACT,$(if $(filter 1,$($(setting))),$(setting)=1))
+	$(foreach setting,SCAN_REORDER GATE_GRID TREE_NO_TIMING HOLD_DELAY_CELLS SPARE_CELLS SPARE_PCLK SPARE_REGIONS COMPACT,$(if $(filter 1,$($(setting))),$(setting)=1)) \
+	$(if $(TREE_BUFFER_DISTANCE),TREE_BUFFER_DISTANCE=$(TREE_BUFFER_DISTANCE))
 
 # the frozen outline: release 1.0's, or the compact derivative's
 OUTLINE_FILE ?= flow/outline.tcl
