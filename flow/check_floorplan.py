@@ -18,10 +18,10 @@ STRIP_HALF_WIDTH = 5.0
 COMPARATOR_STRIP = 20.0
 EAST_EDGE_ROWS = 12.0
 
-# the compact derivative: 55% of the core, profile tables in the middle third, and rows of the
-# least input stage width at both core edges
+# the compact derivative: 55% of the core, profile tables in the middle third, and the outer meter
+# columns a halo from the core edges
 COMPACT_UTILIZATION = 55.0
-COMPACT_EDGE_ROWS = 4.0
+COMPACT_EDGE_ROWS = 0.0
 COMPACT = False
 MIDDLE_SPAN = (0.2, 0.8)
 CHAIN_DOMAINS = ["clk"] * 6 + ["pclk"] * 2

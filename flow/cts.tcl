@@ -157,8 +157,15 @@ set tree_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 # aims at 40 ps edges at the registers. On revision 2's placement its timed trees came out 59 to 74
 # ps wide, and an untimed tree with 55 ps edges read 42 ps of skew at SS once extracted, against
 # 36 ps with 40 ps edges.
+# In the compact the profile tables and templates wall off the north of the middle third, and
+# the tree's upper buffers in the channel between them fed leaves 70 um away on edges of over
+# 100 ps, which came last at FF. TREE_BUFFER_DISTANCE bounds each tree wire, in um.
+set tree_options {}
+if {[info exists ::env(TREE_BUFFER_DISTANCE)]} {
+    lappend tree_options -distance_between_buffers $::env(TREE_BUFFER_DISTANCE)
+}
 if {[info exists ::env(TREE_NO_TIMING)] && $::env(TREE_NO_TIMING) eq "1"} {
-    clock_tree_synthesis {*}[tree_bounds 25 40] -sink_clustering_size 24 -buf_list $tree_buffers -no_timing
+    clock_tree_synthesis {*}[tree_bounds 25 40] -sink_clustering_size 24 -buf_list $tree_buffers -no_timing {*}$tree_options
 } else {
     clock_tree_synthesis {*}[tree_bounds 25 55] -sink_clustering_size 24 -buf_list $tree_buffers
 }

@@ -80,14 +80,14 @@ set profile_column west
 
 # A third too narrow for the profile column and a gather channel of its least width moves the
 # profile tables into the middle third, between the input stage and the templates that their
-# words address. The outer thirds then mirror each other, each with rows at its core edge.
+# words address. The outer thirds then mirror each other with the outer meter columns a halo
+# from the core edge, since rows behind them fill with the read select, away from its channel.
 if {$gather_width < $least_gather_width - 1e-6} {
     set profile_column middle
-    set meter_west_outer_x [snap [expr {$core_left + $least_input_rows + $halo}] $core_left $site_width up]
+    set meter_west_outer_x [snap [expr {$core_left + $halo}] $core_left $site_width up]
     set gather_width [expr {$meter_west_inner_x - $meter_west_outer_x - $meter_width}]
-    set least_output_rows $least_input_rows
-    puts [format "macros: profile tables in the middle third, rows at the west core edge %.3f um" \
-        [expr {$meter_west_outer_x - $halo - $core_left}]]
+    set least_output_rows 0.0
+    puts "macros: profile tables in the middle third, outer meter columns at the core edges"
 } else {
     puts [format "macros: input stage rows beside the profile tables %.3f um" [expr {$profile_x - $halo - $core_left}]]
 }

@@ -104,9 +104,9 @@ for {set index 0} {$index < $reach_clusters} {incr index} {
     lappend centres [lrange $farthest 1 2]
 }
 
-# The pclk clusters share the APB engine's registers out from south to north, and each stands
-# on the register nearest to the centre of its share, so that a change of the APB registers has
-# spare flops of its own clock.
+# The first pclk cluster stands on the APB engine's register nearest to their centre, and each
+# further one on the APB register farthest from those before it, so that a change of the APB
+# registers has spare flops of its own clock.
 set clocks [lrepeat [llength $centres] clk]
 if {$pclk_clusters} {
     set apb_registers {}
@@ -119,26 +119,41 @@ if {$pclk_clusters} {
     if {$apb_registers eq {}} {
         error "spares: no register of the APB engine"
     }
-    set apb_registers [lsort -integer -index 1 $apb_registers]
-    set size [llength $apb_registers]
-    for {set part 0} {$part < $pclk_clusters} {incr part} {
-        set group [lrange $apb_registers [expr {$part * $size / $pclk_clusters}] [expr {($part + 1) * $size / $pclk_clusters - 1}]]
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach register $group {
-            set sum_x [expr {$sum_x + [lindex $register 0]}]
-            set sum_y [expr {$sum_y + [lindex $register 1]}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach register $apb_registers {
+        set sum_x [expr {$sum_x + [lindex $register 0]}]
+        set sum_y [expr {$sum_y + [lindex $register 1]}]
+    }
+    set mean_x [expr {$sum_x / [llength $apb_registers]}]
+    set mean_y [expr {$sum_y / [llength $apb_registers]}]
+    set best {}
+    foreach register $apb_registers {
+        set distance [expr {abs([lindex $register 0] - $mean_x) + abs([lindex $register 1] - $mean_y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance {*}$register]
         }
-        set mean_x [expr {$sum_x / [llength $group]}]
-        set mean_y [expr {$sum_y / [llength $group]}]
-        set best {}
-        foreach register $group {
-            set distance [expr {abs([lindex $register 0] - $mean_x) + abs([lindex $register 1] - $mean_y)}]
-            if {$best eq {} || $distance < [lindex $best 0]} {
-                set best [list $distance {*}$register]
+    }
+    set pclk_centres [list [lrange $best 1 2]]
+    while {[llength $pclk_centres] < $pclk_clusters} {
+        set farthest {}
+        foreach register $apb_registers {
+            lassign $register x y
+            set nearest {}
+            foreach centre $pclk_centres {
+                set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+                if {$nearest eq {} || $distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            if {$farthest eq {} || $nearest > [lindex $farthest 0]} {
+                set farthest [list $nearest $x $y]
             }
         }
-        lappend centres [lrange $best 1 2]
+        lappend pclk_centres [lrange $farthest 1 2]
+    }
+    foreach centre $pclk_centres {
+        lappend centres $centre
         lappend clocks pclk
     }
 }
