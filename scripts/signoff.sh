@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Full sign-off of the six layouts: revision 1 (release 1.0), its drop-red ECO (release 1.1),
+# Full sign-off of the seven layouts: revision 1 (release 1.0), its drop-red ECO (release 1.1),
 # revision 2 laid out in full (release 1.2), the 1.2 GHz grade (release 1.3), the grade's spare-cell
-# base and revision 3 made on it in metal only (release 1.4), each to GDS, then the sign-off command
-# and the project's own checks.
+# base and revision 3 made on it in metal only (release 1.4), and the compact derivative (release
+# 1.5), each to GDS, then the sign-off command and the project's own checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -57,6 +57,9 @@ make g1200-handoff THREADS="$threads" || exit 1
 make base-handoff THREADS="$threads" || exit 1
 make rev3-synth THREADS="$threads" || exit 1
 make rev3-handoff THREADS="$threads" || exit 1
+
+# the compact derivative
+make compact-handoff THREADS="$threads" || exit 1
 
 check signoff signoff_pass tcb
 check scan-shift make scan-shift NETLIST="$final.v"
@@ -142,6 +145,21 @@ check rev3-same-abstract make rev3-same-abstract THREADS="$threads"
 check rev3-spares make rev3-spares THREADS="$threads"
 check rev3-layers make rev3-layers THREADS="$threads"
 check rev3-layers-fail make rev3-layers-faults THREADS="$threads"
+
+check signoff-compact signoff_pass tcb_compact
+check compact-equals-rev3 make compact-equivalence THREADS="$threads"
+check compact-scan-shift make compact-scan-shift THREADS="$threads"
+check compact-reset-xcheck make compact-reset-xcheck THREADS="$threads"
+check compact-reset-xcheck-netlist make compact-reset-xcheck-netlist THREADS="$threads"
+check compact-clock-report make compact-clock-report THREADS="$threads"
+check compact-vt-share make compact-vt-share THREADS="$threads"
+check compact-track-table make compact-track-table THREADS="$threads"
+check compact-timing-views make compact-views THREADS="$threads"
+check compact-floorplan make compact-check-floorplan THREADS="$threads"
+check compact-hold-buffers make compact-hold-buffers THREADS="$threads"
+check compact-spares make compact-spares THREADS="$threads"
+check compact-spares-fail make compact-spares-faults THREADS="$threads"
+check compact-spare-clock-fail make compact-spare-clock-faults THREADS="$threads"
 
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"
