@@ -8,9 +8,10 @@ C1 to C6, the drop-red change of revision 2 added D1, the reading of release
 1.1 added E1 to E3, the reading of release 1.2 and the 1.2 GHz grade added
 F1 to F4, the reading of release 1.3 added G1 to G3, and the reading of
 release 1.4, the spare-cell base and its metal-only revision 3, added H1 to
-H8. Each row gives the failing case, its severity, the fix that the
-specification carries, and the test or run that covers it. Rows H1 to H8
-give the fix taken, or the fix proposed where the row is still open. A row
+H8, and the reading of the compact derivative's plan added J1 to J5. Each
+row gives the failing case, its severity, the fix that the specification
+carries, and the test or run that covers it. Rows H1 to J5 give the fix
+taken, or the fix proposed where the row is still open. A row
 stays open until that test or run exists and passes. The status column names
 the run that last showed it. The bench runs are named as in the design
 description (``test=workload`` and so on), and the directed cases of the
@@ -478,3 +479,74 @@ reference model run as ``test=case`` with the named case file.
      - the goal ``setup_slack_ns`` of at least 0.015 ns in
        ``signoff/tcb_spare_base.toml``: 52.0 ps (run 27)
      - closed, run 27
+   * - J1
+     - The two ``pclk`` spare clusters of the first compact plan stood among
+       the cells of the shift-mode path from ``presetn`` to
+       ``u_host.u_apb.prdata[11]`` and ``[16]``, which only the constraint of
+       one core period bounds, since ``test_mode`` bypasses the reset
+       synchronizer. The flow read shift setup at SS of -24.1 ps at the ECO
+       stage and -15.3 ps after the tree, against +54.6 ps after the tree
+       without the ``pclk`` clusters. No stage repairs shift mode.
+     - high
+     - The first ``pclk`` cluster stands on the APB register nearest to the
+       registers' centre and the second on the APB register farthest from
+       it, as the reach clusters of ``clk`` do, so that the two leave the
+       path's cells. With the outer meter columns at the core edges (J3) the
+       flow reads +19.7 ps and the sign-off +80.6 ps, as in the base. The stages still
+       repair only the functional constraints (listed as open).
+     - the shift report of each stage and the sign-off's slack in shift mode
+       (run 30)
+     - closed, run 30
+   * - J2
+     - Register skew at SS was 41.7 ps, over the 40 ps budget, in the first
+       compact plan. The 32 latest sinks were gather read registers of the
+       east channel at 283.6 ps against a mean of 258.1 ps, because each
+       side's 128 read registers lay in three groups over the whole 170 um
+       column and each read gate became four copies.
+     - medium
+     - The read select stays in its gather channel once no rows are left
+       behind the outer meter columns (J3), and the read registers gather
+       again by the banks' read pins.
+     - ``make compact-clock-report``: skew 27.1, 22.6 and 21.3 ps at SS, TT
+       and FF (run 30)
+     - closed, run 30
+   * - J3
+     - The 4 um of rows at each core edge held 649 logic cells west and 505
+       east, of which only 15 and 3 were port registers, and 126 and 128
+       read-select gates behind the outer meter columns, so that each such
+       read bit crossed a bank twice. The plan's premise that the verdict
+       FIFO needs no east rows held, but 119 of its registers sat in front
+       of the east counter pins.
+     - medium
+     - The outer meter columns stand a halo from the core edges, and the
+       gather channels widen from 18.2 to 22.2 um. Port paths reach their
+       registers near W/3 and 2W/3 with 47 ps to spare at placement.
+     - the floorplan check and ``make compact-paths`` (run 30)
+     - closed, run 30
+   * - J4
+     - ``flow/pdn.tcl`` asks pdngen for twice as many M7 straps as pairs,
+       and pdngen counts pairs, so the west set runs on past the band with a
+       sixteenth pair at x = 167.9 um, and the east third holds nine pairs,
+       not eight. The M7 grid takes 9.3% of all tracks and 14.7% of the east
+       third's, where the plan said 8.7%. The base carries a stray VSS strap
+       at x = 262.956 um for the same reason.
+     - low
+     - Pass the number of pairs. This changes the grid of every released
+       layout, whose DEFs must stay as released, so the compact keeps the
+       released script, and the specification gives the measured count.
+     - the track table (run 30); still under the 20% limit
+     - open
+   * - J5
+     - The plan counted the profile tables at their fixed 3.4 mW and found
+       the middle third's current 14% higher over a span 8% shorter. The
+       sign-off adds each macro's Liberty clock power, about 4.9 mW a table
+       at 833 ps, so the current rises by about a third, the core is 6.5%
+       lower, and the span between VDD strap centres is 84.5 um. A model of
+       the M5 and M6 grid put the worst drop at 7.8 mV over template 0.
+     - low
+     - The specification gives the corrected figures and names the
+       templates as the expected hot spot. The sign-off holds the IR share
+       to 1.5% by a goal.
+     - the sign-off's ``ir`` and the goal ``ir_drop_pct`` at most 1.5
+       (run 30)
+     - closed, run 30

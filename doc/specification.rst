@@ -912,14 +912,20 @@ between the input stage and the templates. The middle third holds the input
 stage cells in any case, since the placer draws them there (run 27). The
 banks keep the outer thirds, under the M7 straps that feed their 52 mW.
 
-Without the profile column the west third mirrors the east one. Each has
-4 um of rows at its core edge, where the descriptor or verdict pins meet
-their first register, then the outer meter column, the gather channel, the
-inner meter column, the counter column and the strip. The gather channels
-widen from 13.4 to 18.2 um. The verdict FIFO does not need rows at the east
-edge, because the placer puts it in the middle third (431 of its 571 cells
-at x = 100 to 120 um in run 27), so the east edge keeps the same 4 um as
-the west.
+Without the profile column the west third mirrors the east one. The outer
+meter column stands a halo from the core edge, then come the gather
+channel, the inner meter column, the counter column and the strip. A first
+plan kept 4 um of rows at each core edge, in front of the descriptor and
+verdict pins. The placer filled them with 126 to 128 read-select gates a
+side behind the outer meter columns, so that each read bit crossed a bank
+twice, and the gather read registers spread over the whole column, which
+took the register skew at SS to 41.7 ps (design review, rows J2 and J3).
+The port registers do not need those rows. Their paths reach registers near
+W/3 and 2W/3 with 47 ps to spare at placement, because the pins' wires run
+on M5 and M6 over the meter columns. The 4 um therefore go to the gather
+channels, which widen from 13.4 um at 48% to 22.2 um. Most registers of
+the verdict FIFO and the input stage are placed in the middle third (466 of
+580 and 60 of 106 in run 30), and the rest near W/3 and 2W/3.
 
 .. list-table::
    :header-rows: 1
@@ -927,14 +933,14 @@ the west.
    * - Column, west to east
      - Width (um)
      - Reason
-   * - edge rows, halo
-     - 6.05
-     - the first registers of the descriptor pins
+   * - halo
+     - 2.05
+     - the core edge
    * - meter banks 0 and 1 (MY)
      - 16.72
      - pins east
    * - gather channel
-     - 18.16
+     - 22.16
      - what is left, at least 12 um
    * - meter banks 2 and 3 (R0), halo
      - 18.72
@@ -955,9 +961,8 @@ the west.
      - 22.46
      - at least 20 um, and the other half
 
-The east third mirrors the west, with 4.07 um of rows at the east core
-edge. The 4 um of rows is the same least width that the 48% plan keeps in
-front of the profile tables.
+The east third mirrors the west, and its outer meter column stands 2.07 um
+from the east core edge.
 
 The meter columns (2 x 84 um and a halo) stand flush north and leave
 4.6 um along the south edge; the counter columns (4 x 42 um and three halos)
@@ -977,7 +982,7 @@ one row lower.
      - y (um)
    * - meter 0, 1
      - MY
-     - 7.128
+     - 3.132
      - 91.800, 5.670
    * - meter 2, 3
      - R0
@@ -1017,7 +1022,7 @@ one row lower.
      - 91.800, 5.670
    * - meter 6, 7
      - R0
-     - 223.614
+     - 227.610
      - 91.800, 5.670
 
 Pins and grid
@@ -1030,13 +1035,32 @@ verdict pins 2.68 um apart. APB, clock, reset and test pins stay on M5 at
 the south edge, the APB group between W/3 + 8 um and the centre.
 
 The grid is that of *Power grid*, placed by the same script from the
-compact's outline. Each outer third keeps eight M7 pairs at 10.8 um, the
-innermost against the band, so the M7 grid takes about 8.7% of all M7
-tracks, under 20%. The middle third is fed over M6 from pairs 82.8 um apart
-instead of 90.1 um. It now also draws the two profile tables (3.4 mW at the
-grade's figures), so its current rises by about 14% while the span shortens
-by 8%. The block keeps its IR share of 1.5% per rail, which the compact's
-sign-off holds as a goal.
+compact's outline. Each outer third has eight M7 pairs at 10.8 um, the
+innermost against the band. The script asks pdngen for twice as many
+straps as pairs, and pdngen counts pairs, so the west set runs on past the
+band with one more pair at x = 167.9 um, and the east third holds nine
+(design review, row J4). The M7 grid then takes about 9.3% of all M7
+tracks, under 20%. The middle third is fed over M6 from pairs 84.5 um apart
+between VDD strap centres, against 90.1 um at 48%. It now also draws the
+two profile tables, about 4.9 mW each at the grade's clock once their
+Liberty clock power is added to the fixed figure, so its current rises by
+about a third to 37 mW, while the core is 6.5% lower. The drop of that
+feed scales with the current and the span over the height, so it rises,
+and the hot spot moves from the rewrite table to the templates. The block
+keeps its IR share of 1.5% per rail, which the compact's sign-off holds as a
+goal.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is the grade's untimed tree, with one more bound. In the compact
+the profile tables and templates fill the north of the middle third, and
+the tree builder put upper buffers in the 8.4 um channel between them. Their
+wires reached leaves 70 um away with edges of over 100 ps at SS, and those
+leaves came last at FF, 41.3 ps after the first register. With each tree
+wire held to 40 um (``TREE_BUFFER_DISTANCE=40``) the slowest tree edge is
+55.5 ps at SS and the skew 30.1, 24.7 and 22.5 ps at SS, TT and FF (run
+30), within the 40 ps of *Clock tree*.
 
 Spare cells
 ~~~~~~~~~~~

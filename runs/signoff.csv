@@ -29,6 +29,21 @@ tcb_1200mhz,setup_slack_ns,0.024442
 tcb_1200mhz,synth_cells,12141
 tcb_1200mhz,timed_endpoints,19546
 tcb_1200mhz,wire_length_um,501229
+tcb_compact,bench_latency_cycles,13
+tcb_compact,bench_mdesc_per_s,600.17
+tcb_compact,cell_area_um2,2580.15
+tcb_compact,core_area_um2,42921.5
+tcb_compact,die_area_um2,43834
+tcb_compact,excepted_endpoints,3111
+tcb_compact,exceptions,16
+tcb_compact,hold_slack_ns,0.009241
+tcb_compact,max_delays_ns,0.833
+tcb_compact,period_ns,0.833
+tcb_compact,power_mw,152.614
+tcb_compact,setup_slack_ns,0.037189
+tcb_compact,synth_cells,12160
+tcb_compact,timed_endpoints,19618
+tcb_compact,wire_length_um,475797
 tcb_drop_red,bench_latency_cycles,13
 tcb_drop_red,bench_mdesc_per_s,530.16
 tcb_drop_red,cell_area_um2,2604.73
