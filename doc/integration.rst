@@ -122,6 +122,24 @@ its release run, run 29 of the run records, from a clean checkout of commit
 68b6a7c, for all six layouts; those of the four earlier layouts are
 unchanged.
 
+Release 1.5 adds the compact derivative (``make compact-handoff``,
+``build/compact``): revision 3's function and ``ID``, the grade's
+constraints at 833 ps, and an outline of its own, so a chip places it anew.
+Its die is 247.482 x 177.120 um and its core 245.322 x 174.960 um from
+(1.080, 1.080) um. Its abstract (``tcb.lef``) has the same pin names, layers
+and edges as every release, with the descriptor pins on M4 of the west edge
+and the verdict pins on M4 of the east edge, each group in the middle half
+of the 177.12 um edge: the 98 descriptor pins 0.913 um apart (19 M4
+tracks) and the 34 verdict pins 2.68 um apart. The south pins keep their
+order, spread over the compact's thirds. The supply pins are the M7 straps
+of the outer thirds, nine pairs in the east third and eight in the west
+(*Design review*, row J4), and the reserved band runs from x = 82.494 to
+164.988 um. Its views time the ports against 833 ps. It holds 360 spare
+cells, two of its clusters on ``pclk``, for later metal-only changes. The
+views of release 1.5 are those of its release run, run 31 of the run
+records, from a clean checkout of commit 4a2a06f, for all seven layouts;
+those of the six earlier layouts are unchanged.
+
 Which layout to take, for each bin:
 
 .. list-table::
@@ -130,6 +148,10 @@ Which layout to take, for each bin:
    * - Bin and function
      - Layout
      - Views
+   * - 1.2 GHz, drop-red and yellow-pass bits, smallest die, new
+       floorplan at the chip level
+     - the compact derivative (release 1.5), 43,834 um2
+     - ``build/compact/handoff``
    * - 1.2 GHz, drop-red and yellow-pass bits
      - revision 3 (release 1.4), a metal change of the spare-cell base
      - ``build/rev3/handoff``
@@ -154,8 +176,8 @@ The grade also meets the 1.06 GHz constraints, with +119.8 ps of setup at
 SS (run 23), so a chip may run it at either clock, but its views are written
 at 833 ps.
 ``ID`` reads 2 in every revision 2 layout, the grade's and the spare-cell
-base's included, and 3 in revision 3; the bin is the clock that the chip
-supplies.
+base's included, and 3 in revision 3 and the compact; the bin is the clock
+that the chip supplies.
 
 The layout blocks M7 over the middle third so that the router keeps out of
 the reserved band. The abstract is written without that blockage, because the
@@ -262,7 +284,8 @@ Reserved band
 -------------
 
 The chip level owns the M7 tracks over the middle third of the block's width
-(x from W/3 to 2W/3, 88.092 to 176.184 um in run 15) for the slice-to-slice
+(x from W/3 to 2W/3, 88.092 to 176.184 um in run 15, and 82.494 to
+164.988 um in the compact) for the slice-to-slice
 statistics bus. The block has no pin, wire or strap on M7 there. The layout
 database keeps a routing blockage over the band, which the abstract and the
 GDS do not carry, so the band is free for the chip level.

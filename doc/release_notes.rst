@@ -4,7 +4,7 @@ Release notes
 The slice is released as layouts of three revisions of one design. Revision
 1 is the function of release 1.0. Revision 2 adds the profile's drop-red bit
 and reads 2 in ``ID`` bits 7:0. Revision 3 adds the yellow-pass bit and
-reads 3. Every release keeps the layouts of the
+reads 3, and comes both as a metal-only change and as a compact layout. Every release keeps the layouts of the
 releases before it, and its release run builds all of them from a clean
 checkout with ``make signoff RELEASE=1 THREADS=8``, each earlier routed DEF
 again byte for byte. Each figure below names the run of the run records that
@@ -18,6 +18,11 @@ power, and are estimates.
      - Adds
      - Release run
      - Commit
+   * - 1.5
+     - the compact derivative: revision 3 at 833 ps in 43,834 um2, as a
+       new spare-cell base
+     - run 31
+     - 4a2a06f
    * - 1.4
      - the grade's spare-cell base, and revision 3 as a metal-only change
        of it
@@ -44,6 +49,38 @@ power, and are estimates.
      - revision 1
      - run 15
      - 598a7d5
+
+Release 1.5
+-----------
+
+Release 1.5 holds seven layouts, all built and judged by one ``make
+signoff``: the six of release 1.4, each rebuilt to the same routed DEF, and
+the compact derivative (``build/compact``, runs 30 and 31).
+
+The compact lays out revision 3's synthesized netlist at the grade's
+clock, ports, budgets and SRAM figures in an outline of its own, 247.482 x
+177.120 um (43,834 um2, 12.4% under release 1.0's), at 55% of the core.
+The west third no longer holds the profile column beside a gather channel
+of its least width, so the profile tables stand in the middle third
+between the input stage and the templates, and the outer thirds mirror
+each other with their outer meter columns at the core edges and 22.2 um
+gather channels. Descriptor and verdict pins keep their order and edges at
+a pitch of 0.913 um on the west edge. The compact is a new spare-cell
+base: the base's 18 clusters and two more with their flops on ``pclk``, 360
+spares, every register within 41.4 um of a spare flop and every APB
+register within 36.8 um of a ``pclk`` one. The spare mapping now stops on a
+patch register whose clock no spare flop has. ``ID`` reads 3.
+
+The compact signs off with 37.2 ps of setup at SS, 80.6 ps in shift mode
+and 9.2 ps of hold at FF, against the base's 52.0, 80.2 and 7.8 ps, and
+1.21% of IR drop against 1.45%. The *Specification*, section Compact
+derivative, gives the plan, and the *Design review* rows J1 to J5 its
+review, of which J4 stays open.
+
+.. image:: layout_compact.png
+   :width: 480
+
+The compact, with its spare cells marked (``make compact-picture``).
 
 Release 1.4
 -----------

@@ -342,3 +342,14 @@ area without fill.
      - 16,525, 16,549, 15,645, 15,774, 16,044, 16,044
      - 2,601, 2,605, 2,533, 2,562, 2,576, 2,576
      - ``29_release_1_4.rst``
+   * - 30
+     - 7e99a8c to 4a2a06f
+     - the compact derivative: revision 3 at 833 ps in 247.482 x 177.120 um at 55%, profile tables in the middle third, 20 spare clusters (two on ``pclk``); SIGNOFF PASS
+     - +37.2 (sign-off); shift +80.6
+     - 0
+     - +9.2 (sign-off, FF)
+     - 0
+     - 0
+     - 15,737 and 388 spares
+     - 2,580
+     - ``30_compact.rst``
