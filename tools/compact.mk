@@ -15,7 +15,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory CONSTRAINTS_DIR=$(G1200_CONSTRAINTS)
 .PHONY: compact-freeze-outline compact-floorplan compact-place compact-groute compact-layout compact-gds compact-handoff \
 	compact-views compact-paths compact-scan-shift compact-reset-xcheck compact-reset-xcheck-netlist compact-clock-report \
 	compact-vt-share compact-track-table compact-check-floorplan compact-check-placed compact-hold-buffers compact-spares \
-	compact-spares-placed compact-spares-faults compact-equivalence compact-picture compact-place-picture compact-spare-clock-faults
+	compact-spares-placed compact-spares-faults compact-equivalence compact-picture compact-place-picture compact-spare-clock-faults compact-congestion-map
 
 compact-freeze-outline: rev3-synth
 	$(COMPACT_MAKE) freeze-outline
@@ -137,3 +137,14 @@ compact-spare-clock-faults: build/rev3/patch/spare_patch.tcl flow/spare_map.py
 		|| { cat $(COMPACT_DIR)/checks/spare_clock.txt; echo "compact-spare-clock-faults: stopped for another reason"; exit 1; }
 	@cat $(COMPACT_DIR)/checks/spare_clock.txt
 	@echo "compact-spare-clock-faults: the mapping stops on a register whose clock no spare flop has"
+
+# the global route's congestion as the GUI's heat map, drawn with the macros outlined; the heat
+# map is filled only in a GUI session, which runs offscreen
+compact-congestion-map: $(COMPACT_LAYOUT)/4_groute.def flow/congestion_map.tcl flow/congestion_map.py
+	@mkdir -p $(COMPACT_DIR)/congestion
+	PLATFORM_DIR=$(LAYOUT_PLATFORM) TECH_LEF=$(abspath $(LAYOUT_TECH_LEF)) CONGESTION_DEF=$(abspath $<) \
+	CONGESTION_CSV=$(abspath $(COMPACT_DIR)/congestion/groute.csv) QT_QPA_PLATFORM=offscreen \
+	$(LAYOUT_OPENROAD) -no_init -gui flow/congestion_map.tcl > $(COMPACT_DIR)/congestion/groute.log 2>&1 \
+		|| { tail -n 20 $(COMPACT_DIR)/congestion/groute.log; exit 1; }
+	python3 flow/congestion_map.py $(COMPACT_DIR)/congestion/groute.csv --pixel 0.5 --def $< \
+		$(addprefix --lef ,$(G1200_LEFS)) --out doc/congestion_compact.png
