@@ -88,6 +88,17 @@ did the grade's verdict ports at placement (run 21). Global route ended with
 congestion report (M4 19.7%, the fullest layer). The picture is
 ``doc/layout_compact.png``, with the spare cells marked.
 
+.. image:: ../doc/congestion_compact.png
+   :width: 495
+
+The congestion map of the global route (``make compact-congestion-map``,
+grey over the macros, whose lower layers it counts as full) has 4.6% of the
+area outside the macros at 90% or more of its tracks. Those spots lie at the
+south-east corner of template 1, where the comparator strip meets the BA
+map and the rewrite table, and along the south edge under the counter
+columns, where 0.5 um of rows are left; the gather channels and the outer
+thirds stay under 40%. None overflowed.
+
 The compact beside the base
 ---------------------------
 
