@@ -15,7 +15,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory CONSTRAINTS_DIR=$(G1200_CONSTRAINTS)
 .PHONY: compact-freeze-outline compact-floorplan compact-place compact-groute compact-layout compact-gds compact-handoff \
 	compact-views compact-paths compact-scan-shift compact-reset-xcheck compact-reset-xcheck-netlist compact-clock-report \
 	compact-vt-share compact-track-table compact-check-floorplan compact-check-placed compact-hold-buffers compact-spares \
-	compact-spares-placed compact-spares-faults compact-equivalence compact-picture compact-place-picture compact-spare-clock-faults compact-congestion-map
+	compact-spares-placed compact-spares-faults compact-equivalence compact-picture compact-place-picture compact-spare-clock-faults compact-congestion-map compact-tie-cell-drc
 
 compact-freeze-outline: rev3-synth
 	$(COMPACT_MAKE) freeze-outline
@@ -148,3 +148,9 @@ compact-congestion-map: $(COMPACT_LAYOUT)/4_groute.def flow/congestion_map.tcl f
 		|| { tail -n 20 $(COMPACT_DIR)/congestion/groute.log; exit 1; }
 	python3 flow/congestion_map.py $(COMPACT_DIR)/congestion/groute.csv --pixel 0.5 --def $< \
 		$(addprefix --lef ,$(G1200_LEFS)) --out doc/congestion_compact.png
+
+compact-tie-cell-drc: $(COMPACT_FINAL).gds flow/tie_cell_drc.py
+	$(KLAYOUT_PYTHON) flow/tie_cell_drc.py $< --deck $(BACKEND_PLATFORM)/drc/asap7.lydrc \
+		--cells $(BACKEND_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds --work $(COMPACT_DIR)/tie_cell_drc > $(COMPACT_DIR)/tie_cell_drc.txt \
+		|| { cat $(COMPACT_DIR)/tie_cell_drc.txt; exit 1; }
+	@cat $(COMPACT_DIR)/tie_cell_drc.txt
