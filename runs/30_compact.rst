@@ -195,7 +195,15 @@ flops are all on ``clk``, and the mapping stops:
     spare_map: register u_classifier.out_yellow_pass$_DFF_P_ is clocked by layout net pclk; the free spare flops are on clk
 
 The four ``pclk`` spare flops are in the ``pclk`` chains, whose scan shift
-passed with every other chain.
+passed with every other chain. The tie cells' LIG.LISD.S.7 markers (``make
+compact-tie-cell-drc``):
+
+.. code-block:: text
+
+    160 markers of LIG.LISD.S.7 within 1.5 um of 40 tie cells
+
+The 40 are the function's 4, the 20 cluster ties, the 8 revision ties and
+their 8 opposites.
 
 The project's checks
 --------------------

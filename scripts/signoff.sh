@@ -160,6 +160,7 @@ check compact-hold-buffers make compact-hold-buffers THREADS="$threads"
 check compact-spares make compact-spares THREADS="$threads"
 check compact-spares-fail make compact-spares-faults THREADS="$threads"
 check compact-spare-clock-fail make compact-spare-clock-faults THREADS="$threads"
+check compact-tie-cells make compact-tie-cell-drc THREADS="$threads"
 
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"
