@@ -129,8 +129,8 @@ Its die is 247.482 x 177.120 um and its core 245.322 x 174.960 um from
 (1.080, 1.080) um. Its abstract (``tcb.lef``) has the same pin names, layers
 and edges as every release, with the descriptor pins on M4 of the west edge
 and the verdict pins on M4 of the east edge, each group in the middle half
-of the 177.12 um edge: the 98 descriptor pins 0.913 um apart (19 M4
-tracks) and the 34 verdict pins 2.68 um apart. The south pins keep their
+of the 177.12 um edge: the 98 descriptor pins 0.913 um apart on
+average (19 or 20 M4 tracks) and the 34 verdict pins 2.68 um apart. The south pins keep their
 order, spread over the compact's thirds. The supply pins are the M7 straps
 of the outer thirds, nine pairs in the east third and eight in the west
 (*Design review*, row J4), and the reserved band runs from x = 82.494 to

@@ -1030,8 +1030,9 @@ Pins and grid
 
 Descriptor and verdict pins keep their order and edges on M4, spread over
 the middle half of the 177.12 um edges. The 98 descriptor pins then stand
-0.913 um apart, 19 M4 tracks of 48 nm, against 0.976 um at 48%, and the 34
-verdict pins 2.68 um apart. APB, clock, reset and test pins stay on M5 at
+0.913 um apart on average, 19 or 20 M4 tracks of 48 nm once snapped
+to the tracks, against 0.976 um at 48%, and the 34 verdict pins 2.68 um
+apart. APB, clock, reset and test pins stay on M5 at
 the south edge, the APB group between W/3 + 8 um and the centre.
 
 The grid is that of *Power grid*, placed by the same script from the
