@@ -71,6 +71,11 @@ spares, every register within 41.4 um of a spare flop and every APB
 register within 36.8 um of a ``pclk`` one. The spare mapping now stops on a
 patch register whose clock no spare flop has. ``ID`` reads 3.
 
+The release run, run 31, from a clean checkout of commit 4a2a06f, signed
+off all seven configurations under the release bars, passed all 93 project
+checks, and rebuilt the six earlier routed DEFs byte for byte (157 minutes
+at 8 threads).
+
 The compact signs off with 37.2 ps of setup at SS, 80.6 ps in shift mode
 and 9.2 ps of hold at FF, against the base's 52.0, 80.2 and 7.8 ps, and
 1.21% of IR drop against 1.45%. The *Specification*, section Compact

@@ -353,3 +353,14 @@ area without fill.
      - 15,737 and 388 spares
      - 2,580
      - ``30_compact.rst``
+   * - 31
+     - 4a2a06f
+     - release 1.5 from a clean checkout: all seven layouts, ``make signoff RELEASE=1``; all seven signed off, 93 of 93 project checks
+     - +58.4, +58.5, +37.8, +24.4, +52.0, +52.2, +37.2 (sign-off)
+     - 0
+     - +3.2, +3.4, +5.5, +5.3, +7.8, +7.6, +9.2 (sign-off, FF)
+     - 0
+     - 0
+     - 16,525, 16,549, 15,645, 15,774, 16,044, 16,044, 16,125
+     - 2,601, 2,605, 2,533, 2,562, 2,576, 2,576, 2,580
+     - ``31_release_1_5.rst``
