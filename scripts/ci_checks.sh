@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads="${THREADS:-4}"
+threads="${THREADS:-8}"
 logs=build/ci
 mkdir -p "$logs"
 passed=0
