@@ -573,10 +573,12 @@ read as zero and ignore writes.
      - ``0x5443`` in bits 31:16, ``RULES_PER_TEMPLATE`` in bits 15:8, the
        revision in bits 7:0: 1 in release 1.0, 2 in revision 2 (releases
        1.1 and 1.2, and the 1.2 GHz grade of release 1.3), 3 in revision 3
+       (releases 1.4 and 1.5), 4 in revision 4 (release 1.6)
    * - 0x004
      - ``STATUS``
      - read
-     - 0 ``busy``, 1 ``done``, 2 ``error``, 3 ``core_reset``
+     - 0 ``busy``, 1 ``done``, 2 ``error``, 3 ``core_reset``, 4 ``refused``
+       (revision 4)
    * - 0x008
      - ``COMMAND``
      - read, write
@@ -625,9 +627,65 @@ so a transfer that starts within three ``pclk`` edges of the release of
    * - 3
      - ``core_reset``
      - the core is in reset, as seen in the ``pclk`` domain
+   * - 4
+     - ``refused``
+     - revision 4: an access has ended with ``apb_pslverr`` since the last
+       command start or APB reset; reads zero in revisions 1 to 3
 
 ``ID``, ``STATUS`` and the staging registers can be read and written while
 the core is in reset.
+
+Revision 4
+~~~~~~~~~~
+
+Revision 4 (``ID`` bits 7:0 read 4) adds ``refused``, bit 4 of ``STATUS``,
+because an interconnect that does not return ``apb_pslverr`` to software
+hides a refused ``COMMAND`` write and an access to an undefined address.
+
+* It is set at the end of every access that ends with ``apb_pslverr``: a
+  refused ``COMMAND`` write, and any access, read or write, to an undefined
+  address. It is set at the ``pclk`` edge that ends the access, so a
+  ``STATUS`` read that follows reads it set.
+* It is cleared at the end of a ``COMMAND`` write that starts a command, at
+  the same edge as ``done`` and ``error``, and by the APB reset. A core reset
+  alone leaves it as it is.
+* It reads while the core is in reset, as every ``STATUS`` bit does.
+  Writes to ``STATUS`` are still ignored without an error, so software
+  cannot clear it by a write; a command start or an APB reset clears it.
+
+Its outcome where it meets another event:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a ``COMMAND`` write refused while a command is busy, then that
+       command's end
+     - the refused write sets ``refused`` and leaves ``busy`` set; at the
+       command's end ``busy`` clears and ``done`` is set, and ``refused``
+       stays set: ``STATUS`` reads ``0x12``
+   * - an access to an undefined address in the first cycle after the APB
+       reset ends
+     - the access waits while ``apb_pready`` is low (Registers, above), then
+       ends with ``apb_pslverr`` and sets ``refused``; the APB reset cleared
+       the bit, so a following ``STATUS`` read shows ``refused`` set and
+       ``busy``, ``done`` and ``error`` clear
+   * - a core reset while ``refused`` is set
+     - ``refused`` stays set through the core reset and after it;
+       ``core_reset`` is set as usual, and a command that was busy ends with
+       ``error``. A ``COMMAND`` write during the core reset is refused and
+       sets ``refused`` again
+   * - a ``COMMAND`` write that starts a command after a refused access
+     - the starting write clears ``refused`` at its end, when ``busy`` is
+       set: ``STATUS`` reads ``0x01`` while the command is busy
+   * - an APB reset and a core reset together
+     - the APB reset clears ``refused``; the core reset has no effect on it
+   * - an access that ends without ``apb_pslverr``
+     - ``refused`` is unchanged, unless the access is a ``COMMAND`` write
+       that starts a command
+
+In revisions 1 to 3 bit 4 of ``STATUS`` reads zero.
 
 Table commands
 --------------
@@ -698,7 +756,8 @@ yet returned to idle after an earlier command (for example after an APB
 reset), when the operation is 3, when read and clear names a table other
 than the counter, or when the template's high table is named and
 ``RULES_PER_TEMPLATE`` is 4 or less. A refused write changes no register,
-``COMMAND`` included.
+``COMMAND`` included, except that in revision 4 it sets ``refused`` in
+``STATUS``.
 
 A meter write replaces the bucket's word in these steps, all in one slot:
 
@@ -773,7 +832,7 @@ Both clocks run during either reset.
      - table contents, the core's read holding register
    * - ``presetn``
      - 30 ns (three ``pclk`` periods)
-     - ``STATUS``, the APB side of the command handshake
+     - ``STATUS`` (``refused`` included), the APB side of the command handshake
      - ``COMMAND``, ``INDEX``, ``DATA0`` to ``DATA7``, ``READ0`` to
        ``READ7``, and every core state
 

@@ -1081,3 +1081,63 @@ no free spare flop has.
 The revision bits stay on their tie cells, and ``ID`` reads 3. The base's
 margins for a metal-only change stay, as goals of the compact's sign-off:
 15 ps of setup at SS and 3.2 ps of hold at FF.
+
+Revision 4, metal-only
+----------------------
+
+Revision 4 adds ``refused``, bit 4 of ``STATUS`` (*Interface*, section
+Revision 4), and reads 4 in ``ID`` bits 7:0. It is made on the compact
+derivative's routed database in metal and vias only, and the compact's
+layout stays as released.
+
+The bit is one register on the free ``pclk``. A spare flop has no reset pin
+and no clock gate, so the RTL writes it every cycle with its next value:
+zero while the APB reset is asserted or when a ``COMMAND`` write starts a
+command, one at the end of an access that ends with ``apb_pslverr``, and its
+own value otherwise. ``prdata[4]`` takes it in a ``STATUS`` read.
+
+The ECO stage takes the functional patch from the compact's netlist as the
+revision 3 stage does, with two additions. A ``STATUS`` read is one address
+in 4,096, so a quarter of the simulated vectors hold one, and the end point
+``prdata[4]``, which only gains a term, is mended by a gate at its pin whose
+other input may combine the new register's output with a net of the layout.
+The patch is then one register and five gates, synthesized onto the spare
+types as six spare gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Cluster
+   * - ``refused`` register
+     - ``SDFHx1`` on ``pclk``
+     - 19, the southern ``pclk`` cluster
+   * - set, clear and reset terms of its next value
+     - ``AND2``, ``NAND2``, ``INV``, ``AOI21``
+     - 16, beside the APB read registers
+   * - ``prdata[4]``: its old data or ``refused`` in a ``STATUS`` read
+     - ``INV``, ``OAI21``
+     - 16
+
+``ID`` goes from 3 to 4, so bits 0 and 1 move from their ``TIEHIx1`` to the
+``TIELOx1`` beside them and bit 2 from its ``TIELOx1`` to the ``TIEHIx1``.
+
+Each new register takes a spare flop of its clock whose leaf lies within
+10 ps at FF of the registers that it exchanges data with, the nearest of
+them to the nets that it reads and drives. The mapping then estimates the
+hold slack of each new hop at FF from the compact's clock arrivals, the
+earliest data arrival at each layout net that the patch reads, and each
+spare gate's fastest delay in the library, and puts a cluster's
+``HB1xp67`` in front of the capture pin of any hop under 3.2 ps. A gate's
+place is drawn to the drivers of the layout nets that it reads, and a
+mending gate to its register's pin, since the register's old paths pass it.
+After routing, the stage reads setup and hold through every pin of the
+changed nets at SS, TT and FF in the functional and the shift modes, and
+fails on a negative slack.
+
+Only the 21 nets whose pins change are routed again, on M2 to M4. The base
+layers, M5 to M7 and the vias V4 to V6 stay as they are, so the change
+costs the masks of M1 to M4 and the vias V1 to V3, as revision 3's did. The
+used spare flop stays in its ``pclk`` scan chain, so scan shift loads and
+observes the bit as every other flop.

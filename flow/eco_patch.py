@@ -28,6 +28,10 @@ MIN_DIFFERENCES = 8
 # functional mode
 HELD = {"scan_en": 0, "test_mode": 0}
 
+# port bits held in the last share of the vectors (--focus), so that a rare transfer is exercised
+FOCUS = {}
+FOCUS_SHARE = 4
+
 
 # liberty: pin directions, output functions, and the next state of flops
 class Cell:
@@ -297,6 +301,10 @@ class Simulation:
                     other = generator.getrandbits(chunk)
                     bits = bits & other if lean == 0 else bits | other
                 value |= bits << (part * chunk)
+            if key[0] == "port" and key[1] in FOCUS:
+                share = WIDTH // FOCUS_SHARE
+                held = ((1 << share) - 1) << (WIDTH - share)
+                value = value & ~held | (held if FOCUS[key[1]] else 0)
             self.seeds[key] = value
         return self.seeds[key]
 
@@ -415,6 +423,10 @@ def main():
     parser.add_argument("--tcl", required=True, help="the patch, as Tcl lists for the layout stage")
     parser.add_argument("--report", required=True)
     parser.add_argument("--json", help="the patch also as JSON, for spare-cell mapping")
+    parser.add_argument("--mend-first", action="store_true",
+                        help="try mending gates before substitutions, with the new registers' outputs as inputs")
+    parser.add_argument("--focus", action="append", default=[], metavar="PORT=VALUE",
+                        help="hold a port or bus at a value in a quarter of the vectors")
     args = parser.parse_args()
 
     layout = Netlist(args.layout)
@@ -422,6 +434,14 @@ def main():
     # cells without pins (taps) have no function
     for netlist in (layout, new):
         netlist.instances = {name: inst for name, inst in netlist.instances.items() if inst.pins}
+    for item in args.focus:
+        name, value = item.split("=")
+        bits = [port for port in layout.inputs if port == name or port.startswith(name + "[")]
+        if not bits:
+            sys.exit(f"eco_patch: no input port {name} to focus on")
+        for port in bits:
+            index = int(port[len(name) + 1:-1]) if "[" in port else 0
+            FOCUS[port] = (int(value, 0) >> index) & 1
     masters = {i.master for i in layout.instances.values()} | {i.master for i in new.instances.values()}
     library = read_liberty(args.lib, masters)
     seeds = {}
@@ -644,13 +664,13 @@ def main():
     def exercised(key):
         return bin(old_points[key]() ^ new_points[key]()).count("1") >= MIN_DIFFERENCES
 
-    for net in order:
+    def substitute(net):
         gates, ends = reach[net]
         if not (ends & changed_set) - fixed:
-            continue
+            return
         if not all(exercised(key) for key in ends & changed_set):
             report.append(f"  no substitution of layout net {net}: the simulation seldom shows its end points' change")
-            continue
+            return
         for candidate in sorted(fresh, key=lambda n: (fresh_cost[n], n)):
             needed = {}
             reads = cone(candidate, needed)
@@ -662,21 +682,31 @@ def main():
             if all(value(end_net(key, layout)) == (new_points[key]() if key in new_points else old_points[key]())
                    for key in ends):
                 substitutions[net] = candidate
-                fixed |= ends & changed_set
+                fixed.update(ends & changed_set)
                 report.append(f"  substitute layout net {net} by new net {candidate} ({len(needed)} gates), "
                               f"mending {len(ends & changed_set)} end points")
-                break
-    report.insert(0, f"substitutions: {len(substitutions)}")
+                return
 
     # An end point that only gains or loses terms is mended by one two-input gate at its pin, with
-    # a net that the layout or the new netlist already has as the other input.
+    # a net that the layout or the new netlist already has as the other input. With --mend-first
+    # the other input may also be the and or the nor of a new register's output and a layout net.
     patch_gates = []
-    for key in changed:
+    new_pair_nets = set()
+    register_outputs = []
+    if args.mend_first:
+        for name in added_registers:
+            inst = new.instances[name]
+            register_outputs += [inst.pins[pin] for pin in library[inst.master].outputs if inst.pins.get(pin)]
+
+    def pair_value(net):
+        return new_sim.net(net) if net in new_pair_nets else old_sim.net(net)
+
+    def mend(key):
         if key in fixed or key[0] != "register" or key[1] in added_registers:
-            continue
+            return
         if not exercised(key):
             report.append(f"  no mending gate for {key[1]}: the simulation seldom shows its change")
-            continue
+            return
         old_net = end_net(key, layout)
         before = old_sim.net(old_net)
         after = new_points[key]()
@@ -685,7 +715,7 @@ def main():
         elif after & ~before & mask == 0:
             gate, must, must_not = "AND2x2_ASAP7_75t_L", before & after, before & ~after & mask
         else:
-            continue
+            return
         found = None
         for value, nets in by_value.items():
             if value & must == must and value & must_not == 0:
@@ -696,12 +726,17 @@ def main():
             # one more gate: the and or the nor of two nets that the end point's old cone reads
             near = sorted({n for k in changed if k[0] == "register" for n in fanin(end_net(k, layout), layout, old_sim)
                            if n in old_sim.drivers and old_sim.net(n) in by_value}, key=rank)
+            new_pair_nets.update(register_outputs)
             for form, cover, fits in (("AND2x2_ASAP7_75t_L", lambda v: v & must == must, lambda a, b: a & b),
                                       ("NOR2x1_ASAP7_75t_L", lambda v: v & must == 0, lambda a, b: mask & ~(a | b))):
-                pool = [n for n in near if cover(old_sim.net(n))]
+                pool = [n for n in register_outputs + near if cover(pair_value(n))]
+                # a new register's output may pair with any layout net
+                anywhere = sorted((sorted(nets, key=rank)[0] for value, nets in by_value.items() if cover(value)), key=rank)
                 for index, first in enumerate(pool):
-                    for second in pool[index + 1:]:
-                        if fits(old_sim.net(first), old_sim.net(second)) & must_not == 0:
+                    for second in (anywhere if first in new_pair_nets else pool[index + 1:]):
+                        if second in new_pair_nets:
+                            continue
+                        if fits(pair_value(first), pair_value(second)) & must_not == 0:
                             found = ("pair", (form, first, second), 1)
                             break
                     if found:
@@ -715,12 +750,22 @@ def main():
                     found = ("new", candidate, fresh_cost[candidate])
                     break
         if found is None:
-            continue
+            return
         name = f"{args.prefix}_mend_{len(patch_gates)}"
         patch_gates.append((name, gate, old_net, found, key))
         fixed.add(key)
         report.append(f"  mend {key[1]} by {gate} of its old data and {found[0]} net {found[1]} "
                       f"({found[2]} gates)")
+
+    if args.mend_first:
+        for key in changed:
+            mend(key)
+    for net in order:
+        substitute(net)
+    report.insert(0, f"substitutions: {len(substitutions)}")
+    if not args.mend_first:
+        for key in changed:
+            mend(key)
 
     stack = []
     for candidate in substitutions.values():
@@ -728,6 +773,8 @@ def main():
     for name, gate, old_net, found, key in patch_gates:
         if found[0] == "new":
             stack.append(found[1])
+        if found[0] == "pair":
+            stack.extend(net for net in found[1][1:] if net in new_pair_nets)
     remaining = [key for key in changed if key not in fixed]
     for key in remaining:
         if key[0] == "register":
@@ -806,7 +853,8 @@ def main():
             other = f"layout {tcl(found[1])}"
         else:
             form, first, second = found[1]
-            lines.append(f"    {{{tcl(name + '_term')} {form} {{A layout {tcl(first)} B layout {tcl(second)} "
+            first_kind = "new" if first in new_pair_nets else "layout"
+            lines.append(f"    {{{tcl(name + '_term')} {form} {{A {first_kind} {tcl(first)} B layout {tcl(second)} "
                          f"Y new {tcl(name + '_term_y')}}}}}")
             other = f"new {tcl(name + '_term_y')}"
         lines.append(f"    {{{tcl(name)} {gate} {{A layout {tcl(old_net)} B {other} Y new {tcl(name + '_y')}}}}}")
@@ -877,6 +925,24 @@ def main():
             "functions": {master: library[master].outputs for master in
                           {i.master for i in new_gates.values()} | {new.instances[n].master for n in added_registers}},
         }
+        if args.mend_first:
+            # mending gates as gates of the patch, and the mended pins as connections
+            mended = []
+            for name, gate, old_net, found, key in patch_gates:
+                if found[0] == "pair":
+                    form, first, second = found[1]
+                    patch["gates"].append({"name": name + "_term", "master": form, "pins": {
+                        "A": ["new" if first in new_pair_nets else "layout", first], "B": ["layout", second],
+                        "Y": ["new", name + "_term_y"]}})
+                    other = ["new", name + "_term_y"]
+                    patch["functions"][form] = library[form].outputs
+                else:
+                    other = [found[0], found[1]]
+                patch["gates"].append({"name": name, "master": gate, "pins": {
+                    "A": ["layout", old_net], "B": other, "Y": ["new", name + "_y"]}})
+                patch["functions"][gate] = library[gate].outputs
+                mended.append({"register": key[1], "pin": "D", "net": ["new", name + "_y"]})
+            patch["mended"] = mended
         with open(args.json, "w") as handle:
             json.dump(patch, handle, indent=1)
 

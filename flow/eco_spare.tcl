@@ -120,6 +120,17 @@ foreach connection $spare_connections {
     dict set used $inst_name 1
 }
 
+# an end point mended by spare gates takes their output
+if {[info exists spare_rewired]} {
+    foreach rewire $spare_rewired {
+        lassign $rewire inst_name pin kind net_name
+        set iterm [[find_inst $inst_name] findITerm $pin]
+        $iterm disconnect
+        $iterm connect [net_of $kind $net_name]
+        puts "eco: $inst_name/$pin rewired to $net_name"
+    }
+}
+
 # a net whose function is gone hands its loads to the new net
 foreach substitution $spare_substituted {
     lassign $substitution net_name kind target_name

@@ -17,9 +17,16 @@ import sys
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
 from def_reader import Design  # noqa: E402
 from eco_patch import Netlist  # noqa: E402
+import spare_hold  # noqa: E402
 
+OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "H", "L", "GCLK"}
 SPARE = re.compile(r"^spare_c(\d+)_([a-z0-9]+)_(\d+)$")
 REVISION_TIE = re.compile(r"^u_host\.u_apb\.g_revision\\?\[(\d+)\\?\]\.u_bit\.(low|high)\.u_tie$")
+
+
+def escaped(name):
+    """A netlist name as the DEF writes it."""
+    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def port(kind, net):
@@ -97,7 +104,9 @@ def cone(args):
     for net, kind, target in patch["substituted"]:
         if kind == "new":
             needed.add(target)
-    if patch["rewired"] or patch["mending"]:
+    for mended in patch.get("mended", []):
+        needed.add(mended["net"][1])
+    if patch["rewired"] or (patch["mending"] and "mended" not in patch):
         sys.exit("spare_map: rewired end points and mending gates are not mapped onto spares")
     inputs = set()
     lines = []
@@ -134,6 +143,213 @@ def cone(args):
     print(f"spare_map: cone of {len(patch['gates'])} gates, {len(inputs)} inputs, {len(outputs)} outputs")
 
 
+class HoldStep:
+    """Spare flops chosen by clock arrival, and a delay cell on each new hop short of hold."""
+
+    DELAY = "HB1xp67_ASAP7_75t_L"
+    FLOP = "SDFHx1_ASAP7_75t_L"
+
+    def __init__(self, args, design, cells, mended, patch):
+        self.args = args
+        self.design = design
+        self.cells = cells
+        self.mended = mended
+        self.rewired = {}
+        self.report = []
+        wanted = {c.master for c in design.components.values()} | {m for m, p in cells.values()}
+        self.timing = spare_hold.read_timing(args.libs, wanted)
+        missing = sorted(m for m, p in cells.values() if m not in self.timing) + \
+            sorted({self.FLOP, self.DELAY} - set(self.timing))
+        if missing:
+            sys.exit(f"spare_map: no timing at FF for {', '.join(missing)}")
+        self.arrivals, self.clock_means, self.clock_of = spare_hold.read_arrivals(args.arrivals)
+        self.layout = spare_hold.Layout(design, self.timing)
+        self.substituted = {(kind, target): net for net, kind, target in patch["substituted"]}
+        self.data = collections.defaultdict(dict)
+        for line in open(args.data_arrivals):
+            words = line.split()
+            if len(words) == 4 and words[0] == "net":
+                self.data[words[1]][words[2]] = float(words[3])
+            elif len(words) == 3 and words[0] == "net":
+                self.data[words[1]] = {}
+            elif words:
+                sys.exit(f"spare_map: unread line in {args.data_arrivals}: {line.strip()}")
+
+    # the patch's cells as a graph: the driver and the readers of each net
+    def graph(self):
+        driver = {}
+        readers = collections.defaultdict(list)
+        for name, (master, pins) in self.cells.items():
+            directions = self.timing[master].directions
+            for pin, key in pins.items():
+                if pin == "CLK":
+                    continue
+                if directions.get(pin) == "output":
+                    driver[key] = (name, pin)
+                else:
+                    readers[key].append((name, pin))
+        return driver, readers
+
+    def sources(self, key, delay, found, driver, depth=0):
+        """Launch points of a net, with the fastest delay of the spare gates between."""
+        if depth > 32:
+            return
+        if key in driver:
+            name, pin = driver[key]
+            master, pins = self.cells[name]
+            if name.startswith("register:"):
+                found.append((("patch", name), delay))
+                return
+            for in_pin, in_key in pins.items():
+                if self.timing[master].directions.get(in_pin) == "input":
+                    self.sources(in_key, delay + spare_hold.fastest(self.timing[master], pin, in_pin), found,
+                                 driver, depth + 1)
+        elif key[0] == "layout":
+            if key[1] not in self.data:
+                sys.exit(f"spare_map: no data arrival for layout net {key[1]}")
+            found.append((("net", key[1]), delay))
+
+    def captures(self, key, delay, found, readers, depth=0):
+        """Capture points that a net reaches through the spare gates."""
+        if depth > 32:
+            return
+        for name, pin in readers.get(key, []):
+            master, pins = self.cells[name]
+            if name.startswith("register:"):
+                if pin == "D":
+                    found.append((("patch", name), delay))
+                continue
+            for out_pin, out_key in pins.items():
+                if self.timing[master].directions.get(out_pin) == "output":
+                    self.captures(out_key, delay + spare_hold.fastest(self.timing[master], out_pin, pin), found,
+                                  readers, depth + 1)
+        for register, pin, mended_key in self.mended:
+            if mended_key == key:
+                found.append((("register", escaped(register)), delay))
+        if key in self.substituted:
+            found.extend((("register", comp), delay) for comp, pin in self.layout.capturers(self.substituted[key]))
+
+    def partners(self, name):
+        driver, readers = self.graph()
+        master, pins = self.cells[name]
+        launch, capture = [], []
+        self.sources(pins["D"], 0.0, launch, driver)
+        self.captures(pins["QN"], 0.0, capture, readers)
+        registers = {point[1] for point, delay in capture if point[0] == "register"}
+        for point, delay in launch:
+            if point[0] == "net":
+                registers |= {comp for kind, comp in self.layout.launchers(point[1]) if kind == "register"}
+        return sorted(registers)
+
+    def choose_flop(self, name, pool, x, y, place):
+        partners = [p for p in self.partners(name) if p in self.arrivals]
+        missing = [s for s in pool if s not in self.arrivals]
+        if missing:
+            sys.exit(f"spare_map: no clock arrival for spare flop {missing[0]}")
+
+        def spread(spare):
+            return max((abs(self.arrivals[spare] - self.arrivals[p]) for p in partners), default=0.0)
+
+        def distance(spare):
+            return math.hypot(place[spare][0] - x, place[spare][1] - y)
+
+        if self.args.reverse_flops:
+            best = min(pool, key=lambda s: (-spread(s), distance(s), s))
+            rule = "farthest in arrival"
+        else:
+            best = min(pool, key=lambda s: (spread(s) > self.args.window, distance(s), s))
+            rule = f"nearest within {self.args.window:g} ps"
+        self.report.append(f"flop for {name.split(':', 1)[1]}: {best} ({rule}), leaf {self.arrivals[best]:.1f} ps, "
+                           f"{len(partners)} partner registers {min(self.arrivals[p] for p in partners):.1f} to "
+                           f"{max(self.arrivals[p] for p in partners):.1f} ps" if partners else
+                           f"flop for {name.split(':', 1)[1]}: {best} ({rule}), no partner register")
+        for spare in sorted(pool):
+            self.report.append(f"  candidate {spare}: leaf {self.arrivals[spare]:.1f} ps, spread {spread(spare):.1f} ps, "
+                               f"{distance(spare):.1f} um")
+        return best
+
+    def point(self, point, chosen):
+        """Component, master and clock arrival of a launch or capture point."""
+        kind, name = point
+        if kind == "patch":
+            comp = chosen[name]
+        else:
+            comp = name
+        return comp, self.design.components[comp].master, self.arrivals.get(comp)
+
+    def hops(self, chosen):
+        driver, readers = self.graph()
+        ends = []
+        for name, (master, pins) in self.cells.items():
+            if name.startswith("register:"):
+                ends.append((("patch", name), pins["D"], (name, "D")))
+        for register, pin, key in self.mended:
+            ends.append((("register", escaped(register)), self.rewired.get((register, pin), key), (register, pin)))
+        result = []
+        for capture, key, where in ends:
+            found = []
+            self.sources(key, 0.0, found, driver)
+            best = {}
+            for launch, delay in found:
+                if launch not in best or delay < best[launch]:
+                    best[launch] = delay
+            capture_comp, capture_master, capture_arrival = self.point(capture, chosen)
+            hold_time = self.timing[capture_master].hold.get("D", 0.0)
+            for launch, delay in sorted(best.items()):
+                if launch[0] == "net":
+                    clock = self.clock_of.get(capture_comp)
+                    if clock not in self.data[launch[1]]:
+                        self.report.append(f"  no {clock} data reach net {launch[1]}, so it starts no hop to {capture_comp}")
+                        continue
+                    launch_arrival, clock_to_q, launch_comp = self.data[launch[1]][clock], 0.0, "net " + launch[1]
+                else:
+                    launch_comp, launch_master, launch_arrival = self.point(launch, chosen)
+                    if launch_arrival is None:
+                        continue
+                    out_pin = "QN" if "QN" in self.timing[launch_master].directions else "Q"
+                    clock_to_q = spare_hold.fastest(self.timing[launch_master], out_pin, "CLK")
+                slack = launch_arrival + clock_to_q + delay - capture_arrival - hold_time
+                result.append((slack, launch_comp, capture_comp, launch_arrival, capture_arrival, clock_to_q + delay,
+                               hold_time, key, where))
+        return result
+
+    def repair(self, chosen, free, place):
+        margin = self.args.hold_margin
+        hops = self.hops(chosen)
+        self.report.append(f"hold step: {len(hops)} new hops, margin {margin:g} ps, estimates at FF")
+        short = {}
+        for slack, launch, capture, arrival_l, arrival_c, path, hold_time, key, where in sorted(hops):
+            self.report.append(f"  {launch} -> {capture}: launch {arrival_l:.1f} ps, capture {arrival_c:.1f} ps, "
+                               f"data {path:.1f} ps, hold {hold_time:.1f} ps, slack {slack:.1f} ps")
+            if slack < margin and (key, where) not in short:
+                short[(key, where)] = (slack, launch, capture)
+        pool = free.get(self.DELAY, [])
+        delay = spare_hold.fastest(self.timing[self.DELAY], "Y", "A")
+        for (key, where), (slack, launch, capture) in sorted(short.items(), key=lambda item: item[1]):
+            x, y = place[capture]
+            near = [s for s in pool if math.hypot(place[s][0] - x, place[s][1] - y) <= self.args.reach]
+            if not near:
+                sys.exit(f"spare_map: hop {launch} -> {capture} has {slack:.1f} ps of hold at FF, under {margin:g} ps, "
+                         f"and no free delay cell lies within {self.args.reach:g} um of {capture}")
+            spare = min(near, key=lambda s: (math.hypot(place[s][0] - x, place[s][1] - y), s))
+            if slack + delay < margin:
+                sys.exit(f"spare_map: hop {launch} -> {capture} has {slack:.1f} ps of hold at FF, and "
+                         f"{slack + delay:.1f} ps with a delay cell, under {margin:g} ps")
+            pool.remove(spare)
+            held = ("new", f"{key[1]}_hold")
+            name = f"hold:{where[0]}"
+            self.cells[name] = (self.DELAY, {"A": key, "Y": held})
+            chosen[name] = spare
+            if where[0].startswith("register:"):
+                self.cells[where[0]][1][where[1]] = held
+            else:
+                self.rewired[where] = held
+            self.report.append(f"  delay cell {spare} on the data pin of {capture}: {slack:.1f} ps becomes about "
+                               f"{slack + delay:.1f} ps, {math.hypot(place[spare][0] - x, place[spare][1] - y):.1f} um away")
+        if not short:
+            self.report.append(f"  every new hop keeps {margin:g} ps: no delay cell")
+
+
 def centre(points):
     return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
@@ -151,6 +367,11 @@ def assign(args):
     def net_points(net):
         points = [place[comp] for comp, pin in pins_of.get(net, []) if comp in place]
         return points
+
+    # the driver of a layout net, where the patch's branch of it starts; all its pins for a port
+    def driver_points(net):
+        points = [place[comp] for comp, pin in pins_of.get(net, []) if comp in place and pin in OUTPUT_PINS]
+        return points or net_points(net)
 
     # the clock port behind a clock pin, through the tree's buffers, inverters and gates
     def clock_port(net):
@@ -214,6 +435,9 @@ def assign(args):
             port_nets[port(kind, net)] = (kind, net)
     for net, kind, target in patch["substituted"]:
         port_nets[port(kind, target)] = (kind, target)
+    mended = [(m["register"], m["pin"], tuple(m["net"])) for m in patch.get("mended", [])]
+    for register, pin, key in mended:
+        port_nets[port(*key)] = key
     cells = {}
     for name, inst in mapped.instances.items():
         pins = {}
@@ -238,12 +462,15 @@ def assign(args):
     fixed = collections.defaultdict(list)
     for net, kind, target in patch["substituted"]:
         fixed[(kind, target)].extend(net_points(net))
+    # a mending gate belongs at its register's pin, since the register's old paths now pass it
+    for register, pin, key in mended:
+        fixed[key].extend([place[escaped(register)]] * (8 if args.driver_points else 1))
     readers = collections.defaultdict(list)
     for name, (master, pins) in cells.items():
         for pin, key in pins.items():
             readers[key].append(name)
             if key[0] == "layout":
-                fixed[key].extend(net_points(key[1]))
+                fixed[key].extend(driver_points(key[1]) if args.driver_points else net_points(key[1]))
 
     # positions by relaxation, then the nearest free spare, registers first
     position = {}
@@ -254,7 +481,7 @@ def assign(args):
         for name, (master, pins) in cells.items():
             points = []
             for key in pins.values():
-                points.extend(fixed.get(key, []))
+                points.extend(fixed.get(key, []) * args.fixed_weight)
                 points.extend(position[other] for other in readers[key] if other != name)
             if points:
                 position[name] = centre(points)
@@ -268,6 +495,12 @@ def assign(args):
             sys.exit(f"spare_map: register {register['name']} is clocked by {kind} net {clock}; "
                      f"the free spare flops are on {', '.join(str(c) for c in have) or 'no clock'}")
         clocks[f"register:{register['name']}"] = clock
+    # With the layout's clock arrivals, a register takes the nearest spare flop whose leaf lies
+    # within the window of the registers that it exchanges data with (or, to try the hold step,
+    # the one farthest in arrival).
+    hold = None
+    if args.arrivals:
+        hold = HoldStep(args, design, cells, mended, patch)
     chosen = {}
     order = sorted(cells, key=lambda n: (not n.startswith("register:"), n))
     for name in order:
@@ -278,7 +511,10 @@ def assign(args):
         if not pool:
             sys.exit(f"spare_map: no free spare of type {master} for {name}")
         x, y = position[name]
-        best = min(pool, key=lambda s: (math.hypot(place[s][0] - x, place[s][1] - y), s))
+        if hold and name.startswith("register:"):
+            best = hold.choose_flop(name, pool, x, y, place)
+        else:
+            best = min(pool, key=lambda s: (math.hypot(place[s][0] - x, place[s][1] - y), s))
         pool.remove(best)
         chosen[name] = best
         for other in cells:
@@ -297,6 +533,9 @@ def assign(args):
     for name, (master, pins) in cells.items():
         for pin, key in pins.items():
             pins[pin] = renamed.get(key, key)
+
+    if hold:
+        hold.repair(chosen, free, place)
 
     # the patch for the layout stage
     new_nets = sorted({net for master, pins in cells.values() for kind, net in pins.values() if kind == "new"})
@@ -317,6 +556,13 @@ def assign(args):
                 continue
             lines.append(f"    {{{chosen[name]} {pin} {kind} {{{net}}}}}")
     lines.append("}")
+    if mended:
+        lines.append("set spare_rewired {")
+        for register, pin, (kind, net) in mended:
+            if hold:
+                kind, net = hold.rewired.get((register, pin), (kind, net))
+            lines.append(f"    {{{{{register}}} {pin} {kind} {{{net}}}}}")
+        lines.append("}")
     lines.append("set spare_substituted {")
     for net, kind, target in patch["substituted"]:
         kind, target = renamed.get((kind, target), (kind, target))
@@ -330,12 +576,18 @@ def assign(args):
     report.append(f"spares used: {len(chosen)}")
     for name in sorted(chosen, key=lambda n: chosen[n]):
         master = design.components[chosen[name]].master
-        x, y = position[name]
+        x, y = position.get(name, place[chosen[name]])
         report.append(f"  {chosen[name]} ({master}) for {name.split(':', 1)[1]} at {x:.1f} {y:.1f}")
     counts = collections.Counter(design.components[chosen[name]].master for name in chosen)
     report.append("by type: " + ", ".join(f"{master} {count}" for master, count in sorted(counts.items())))
     left = sum(len(pool) for pool in free.values())
     report.append(f"spares left free: {left}")
+    if mended:
+        report.append(f"register pins rewired: {len(mended)}")
+        for register, pin, key in mended:
+            report.append(f"  {register}/{pin} to {key[1]}")
+    if hold:
+        report += hold.report
     with open(args.report, "w") as handle:
         handle.write("\n".join(report) + "\n")
     print(f"spare_map: {len(chosen)} spares used, {len(tie_swaps)} revision ties changed, {len(new_nets)} new nets")
@@ -359,6 +611,17 @@ def main():
     two.add_argument("--tcl", required=True)
     two.add_argument("--report", required=True)
     two.add_argument("--prefix", default="eco")
+    two.add_argument("--arrivals", help="the layout's clock report at FF (sink lines), for the hold step")
+    two.add_argument("--libs", nargs="+", default=[], help="libraries at FF, for the hold step")
+    two.add_argument("--data-arrivals", help="earliest data arrival at FF on the layout nets that the patch reads")
+    two.add_argument("--hold-margin", type=float, default=3.2, help="ps of estimated hold slack that a new hop keeps")
+    two.add_argument("--window", type=float, default=10.0, help="ps between a spare flop's leaf and its partners'")
+    two.add_argument("--reach", type=float, default=50.0, help="um from a capture pin to a delay cell")
+    two.add_argument("--reverse-flops", action="store_true", help="take the spare flop farthest in arrival")
+    two.add_argument("--fixed-weight", type=int, default=1,
+                     help="weight of the layout's pins against the patch's own cells in placing the patch")
+    two.add_argument("--driver-points", action="store_true",
+                     help="draw the patch's cells to the drivers of the layout nets that they read, not to every pin")
     args = parser.parse_args()
     {"layout": layout, "cone": cone, "assign": assign}[args.mode](args)
 
