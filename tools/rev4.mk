@@ -1,0 +1,138 @@
+# Revision 4 (release 1.6): the sticky refused bit in STATUS, made on the compact derivative's
+# routed database in metal and vias alone. Revision 3's sources take eco/status_refused on top.
+REV4_DIR = build/rev4
+REV4_SRC = $(REV4_DIR)/src
+REV4_SYNTH = $(REV4_DIR)/synth
+REV4_ECOS = $(BASE_ECOS) --eco eco/ef_yellow --eco eco/status_refused
+
+.PHONY: rev4-source rev4-synth
+
+rev4-source:
+	python3 scripts/eco_source.py $(REV4_ECOS) --out $(REV4_SRC)
+
+# the design list of the patched copy is read when make starts, so synthesis runs in a make of its own
+rev4-synth: rev4-source
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(REV4_SYNTH) SYNTH_DESIGN=$(REV4_SRC)/design.json \
+		CONSTRAINTS_DIR=$(G1200_CONSTRAINTS)
+
+.PHONY: rev4-model-check
+
+rev4-model-check: rev4-source
+	python3 $(REV4_SRC)/model/cases.py --out $(REV4_DIR)/model-cases
+	for f in $(REV4_DIR)/model-cases/*.hex; do tail -n +2 $$f | cmp -s - <(tail -n +2 $(REV4_SRC)/tests/cases/$$(basename $$f)) \
+		|| { echo "$$(basename $$f) differs from the patched model"; exit 1; }; done
+	python3 $(REV4_SRC)/model/test_model.py
+	! python3 $(REV4_SRC)/model/test_model.py --wrong > /dev/null 2>&1
+
+REV4_PATCH = $(REV4_DIR)/patch
+REV4_LAYOUT = $(REV4_DIR)/layout
+REV4_STAGE = 8_status_refused
+REV4_FINAL = $(REV4_LAYOUT)/$(REV4_STAGE)
+REV4_START = $(COMPACT_FINAL)
+REV4_ARRIVALS = $(COMPACT_LAYOUT)/7_eco_clocks/func_FF.txt
+REV4_FF_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+	$(firstword $(wildcard $(SYNTH_KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))))
+
+# The STATUS read is one address in 4,096, so a quarter of the simulated vectors hold a STATUS
+# read in its first access cycle, and the mending gate may take the new register's output.
+REV4_PATCH_OPTIONS = --mend-first --focus apb_paddr=0x004 --focus apb_psel=1 --focus apb_penable=1 --focus apb_pwrite=0
+REV4_HOLD_OPTIONS = --driver-points --fixed-weight 4 --arrivals $(REV4_ARRIVALS) --data-arrivals $(REV4_PATCH)/arrivals.txt --libs $(REV4_FF_LIBS) --hold-margin 3.2 --window 10 --reach 50
+
+.PHONY: rev4-patch rev4-layout rev4-gds rev4-handoff rev4-views
+
+$(REV4_ARRIVALS): $(COMPACT_LAYOUT)/7_eco_clocks.txt ;
+
+$(COMPACT_LAYOUT)/7_eco_clocks.txt:
+	$(COMPACT_MAKE) $@
+
+$(REV4_PATCH)/inputs: $(REV4_START).v $(REV4_START).def $(REV4_SYNTH)/tcb.v $(REV4_ARRIVALS) flow/eco_patch.py flow/spare_map.py \
+		flow/spare_hold.py flow/eco_arrivals.tcl tools/rev4.mk tools/spare_synth.tcl layout-force
+	$(call layout_hash,$(filter-out layout-force,$^),$(SYNTH_LIBS) $(SPARE_GATES) $(REV4_FF_LIBS))
+
+$(REV4_PATCH)/spare_patch.tcl: $(REV4_PATCH)/inputs
+	python3 flow/spare_map.py layout --layout $(REV4_START).v --new $(REV4_SYNTH)/tcb.v --out $(REV4_PATCH)/layout.v
+	python3 flow/eco_patch.py --layout $(REV4_PATCH)/layout.v --new $(REV4_SYNTH)/tcb.v --lib $(SYNTH_LIBS) \
+		--prefix eco_status_refused $(REV4_PATCH_OPTIONS) --tcl $(REV4_PATCH)/patch.tcl --report $(REV4_PATCH)/report.txt \
+		--json $(REV4_PATCH)/patch.json
+	python3 -c 'import json, sys; patch = json.load(open(sys.argv[1])); \
+		print("\n".join(sorted({n for c in patch["gates"] + patch["registers"] for p, (k, n) in c["pins"].items() \
+		if k == "layout" and p != "CLK"})))' $(REV4_PATCH)/patch.json > $(REV4_PATCH)/arrival_nets.txt
+	$(REV4_ENV) RESULTS_DIR=$(abspath $(REV4_PATCH)) ECO_START_DB=$(abspath $(REV4_START).odb) \
+	ECO_ARRIVAL_NETS=$(abspath $(REV4_PATCH)/arrival_nets.txt) ECO_ARRIVALS=$(abspath $(REV4_PATCH)/arrivals.txt) \
+	LAYOUT_STAGE=flow/eco_arrivals.tcl LAYOUT_CHECKS='placement routed' \
+	$(LAYPNR) --no-guess --allow $(BACKEND_ALLOW) -exit tools/backend_stage.tcl > $(REV4_PATCH)/arrivals.log 2>&1 \
+		|| { tail -n 30 $(REV4_PATCH)/arrivals.log; exit 1; }
+	python3 flow/spare_map.py cone --patch $(REV4_PATCH)/patch.json --out $(REV4_PATCH)/cone.v
+	gatesyn tools/spare_synth.tcl $(REV4_PATCH)/cone_mapped.v $(REV4_PATCH)/cone.v "$(SPARE_GATES)" "$(SPARE_LIBS)" \
+		> $(REV4_PATCH)/cone_synth.log 2>&1 || { tail -n 20 $(REV4_PATCH)/cone_synth.log; exit 1; }
+	python3 flow/spare_map.py assign --patch $(REV4_PATCH)/patch.json --mapped $(REV4_PATCH)/cone_mapped.v \
+		--new $(REV4_SYNTH)/tcb.v --def $(REV4_START).def --prefix eco_status_refused $(REV4_HOLD_OPTIONS) \
+		--tcl $@.new --report $(REV4_PATCH)/spare_report.txt
+	@mv $@.new $@
+	@cat $(REV4_PATCH)/spare_report.txt
+
+rev4-patch: $(REV4_PATCH)/spare_patch.tcl
+
+# earliest data arrivals at FF on the nets that the patch reads, on the compact's extracted wiring
+REV4_ENV = PLATFORM_DIR=$(LAYOUT_PLATFORM) THREADS=$(LAYOUT_THREADS) TECH_LEF=$(abspath $(LAYOUT_TECH_LEF)) \
+	SDC=$(abspath $(G1200_CONSTRAINTS)/tcb_flow.sdc) RESULTS_DIR=$(abspath $(REV4_LAYOUT)) ECO_STAGE=$(REV4_STAGE) HOLD_DELAY_CELLS=1
+
+# the spares and the revision ties wired up, on the compact's wiring
+$(REV4_FINAL)_patched.inputs: $(REV4_START).odb $(REV4_PATCH)/spare_patch.tcl $(BACKEND_COMMON) flow/eco_spare.tcl tools/rev4.mk \
+		layout-force
+	$(call layout_hash,$(filter-out layout-force,$^),$(REV4_ENV))
+
+$(REV4_FINAL)_patched.def: $(REV4_FINAL)_patched.inputs
+	@rm -f $@ $(REV4_FINAL)_nets.txt
+	$(REV4_ENV) ECO_START_DB=$(abspath $(REV4_START).odb) ECO_PATCH=$(abspath $(REV4_PATCH)/spare_patch.tcl) \
+	LAYOUT_STAGE=flow/eco_spare.tcl LAYOUT_CHECKS='placement power_grid clocked' \
+	$(LAYPNR) --no-guess --allow $(BACKEND_ALLOW) --run-record $(REV4_FINAL)_patched.json -exit tools/backend_stage.tcl \
+		> $(REV4_FINAL)_patched.log 2>&1 || { tail -n 30 $(REV4_FINAL)_patched.log; rm -f $@; exit 1; }
+	@grep "^eco: [0-9]\|^eco: revision\|^eco: .* rewired" $(REV4_FINAL)_patched.log
+
+# the changed nets routed below M5 with all else held, and spliced into the patched layout
+$(REV4_FINAL)_routed.odb: $(REV4_FINAL)_patched.def flow/eco_route.tcl flow/eco_splice.py
+	@rm -f $@
+	$(REV4_ENV) ECO_START=$(abspath $<) ECO_NETS=$(abspath $(REV4_FINAL)_nets.txt) ECO_OUT=$(abspath $(REV4_FINAL)_routed.def) \
+	ECO_OUT_DB=$(abspath $@) LAYOUT_STAGE=flow/eco_route.tcl LAYOUT_CHECKS='placement routed route_violations' \
+	$(LAYPNR) --no-guess --allow $(REV3_ROUTE_ALLOW) --run-record $(REV4_FINAL)_routed.json -exit tools/backend_stage.tcl \
+		> $(REV4_FINAL)_routed.log 2>&1 || { tail -n 30 $(REV4_FINAL)_routed.log; rm -f $@; exit 1; }
+	@grep "^eco_route: [0-9]" $(REV4_FINAL)_routed.log
+
+# extracted timing and the final views
+$(REV4_FINAL).odb: $(REV4_FINAL)_routed.odb flow/eco_spare_time.tcl
+	@rm -f $(REV4_FINAL).odb $(REV4_FINAL).def $(REV4_FINAL).v
+	$(REV4_ENV) ECO_ROUTED_DB=$(abspath $<) ECO_NETS=$(abspath $(REV4_FINAL)_nets.txt) \
+	LAYOUT_STAGE=flow/eco_spare_time.tcl LAYOUT_CHECKS='placement power_grid clocked routed route_violations' \
+	$(LAYPNR) --no-guess --allow $(BACKEND_ALLOW) --run-record $(REV4_FINAL).json -exit tools/backend_stage.tcl \
+		> $(REV4_FINAL).log 2>&1 || { tail -n 30 $(REV4_FINAL).log; rm -f $(REV4_FINAL).odb $(REV4_FINAL).def $(REV4_FINAL).v; exit 1; }
+	@grep "^eco: [A-Z][A-Z] \|^eco: changed" $(REV4_FINAL).log
+
+$(REV4_FINAL).def $(REV4_FINAL).v: $(REV4_FINAL).odb ;
+
+# setup and hold at every pin of the changed nets, at SS, TT and FF, in each mode; a negative
+# slack stops the stage
+$(REV4_FINAL)_%_pins.txt: $(REV4_FINAL).odb flow/eco_pin_timing.tcl $(G1200_CONSTRAINTS)/tcb_%.sdc
+	@rm -f $@
+	$(REV4_ENV) ECO_FINAL_DB=$(abspath $<) ECO_NETS=$(abspath $(REV4_FINAL)_nets.txt) ECO_SPEF=$(abspath $(REV4_FINAL).spef) \
+	ECO_TIME_SDC=$(abspath $(G1200_CONSTRAINTS)/tcb_$*.sdc) ECO_TIME_MODE=$* ECO_PIN_TIMING=$(abspath $@.new) \
+	LAYOUT_STAGE=flow/eco_pin_timing.tcl LAYOUT_CHECKS='placement routed' \
+	$(LAYPNR) --no-guess --allow $(BACKEND_ALLOW) -exit tools/backend_stage.tcl > $(REV4_FINAL)_$*_pins.log 2>&1 \
+		|| { grep "^eco_timing" $(REV4_FINAL)_$*_pins.log; tail -n 5 $(REV4_FINAL)_$*_pins.log; exit 1; }
+	@grep "^eco_timing" $(REV4_FINAL)_$*_pins.log
+	@mv $@.new $@
+
+rev4-layout: $(REV4_FINAL)_flow_pins.txt $(REV4_FINAL)_shift_pins.txt
+
+REV4_MAKE = $(MAKE) --no-print-directory CONSTRAINTS_DIR=$(G1200_CONSTRAINTS) LAYOUT_DIR=$(REV4_LAYOUT) LAYOUT_LAST=$(REV4_FINAL) \
+	HANDOFF_DIR=$(REV4_DIR)/handoff CHECKS_DIR=$(REV4_DIR)/checks CHECKS_DESIGN=$(REV4_SRC)/design.json NETLIST=$(REV4_FINAL).v \
+	SCAN_DEF=$(REV4_FINAL).def SCAN_LOG=$(COMPACT_LAYOUT)/3_cts.log TRACK_TABLE=runs/track_table_rev4.rst
+
+rev4-gds: rev4-layout
+	$(REV4_MAKE) $(REV4_FINAL).gds
+
+rev4-handoff: rev4-gds
+	$(REV4_MAKE) handoff
+
+rev4-views: rev4-handoff
+	$(REV4_MAKE) timing-views
