@@ -136,3 +136,91 @@ rev4-handoff: rev4-gds
 
 rev4-views: rev4-handoff
 	$(REV4_MAKE) timing-views
+
+.PHONY: rev4-equivalence rev4-scan-shift rev4-reset-xcheck rev4-reset-xcheck-netlist rev4-clock-report rev4-vt-share \
+	rev4-track-table rev4-check-floorplan rev4-hold-buffers rev4-spares rev4-layers rev4-tie-cell-drc rev4-picture \
+	rev4-hold-reversed rev4-hold-faults
+
+# revision 4's synthesized netlist against its RTL
+REV4_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REV4_SRC)/design.json 2>/dev/null)
+
+rev4-equivalence: rev4-synth
+	@echo "tools/eqcheck/prove.py on $(REV4_SYNTH)/tcb.v against revision 4's RTL, job in $(REV4_DIR)/equivalence"
+	python3 tools/eqcheck/prove.py --netlist $(REV4_SYNTH)/tcb.v --work $(REV4_DIR)/equivalence \
+		--threads $(SYNTH_THREADS) --libs $(SYNTH_LIBS) --rtl $(REV4_RTL)
+
+rev4-scan-shift:
+	$(REV4_MAKE) scan-shift
+
+rev4-reset-xcheck: rev4-source
+	$(REV4_MAKE) reset-xcheck
+
+rev4-reset-xcheck-netlist:
+	$(REV4_MAKE) reset-xcheck-netlist
+
+rev4-clock-report:
+	$(REV4_MAKE) clock-report
+
+rev4-vt-share:
+	$(REV4_MAKE) vt-share
+
+rev4-track-table:
+	$(REV4_MAKE) track-table
+
+rev4-check-floorplan: $(REV4_FINAL).def
+	@mkdir -p $(REV4_DIR)/checks
+	python3 flow/check_floorplan.py --plan compact $(addprefix --lef ,$(G1200_LEFS)) \
+		--floorplan $(COMPACT_LAYOUT)/1_floorplan.def --placed $(REV4_FINAL).def > $(REV4_DIR)/checks/check_floorplan.txt \
+		|| { cat $(REV4_DIR)/checks/check_floorplan.txt; exit 1; }
+	@cat $(REV4_DIR)/checks/check_floorplan.txt
+
+rev4-hold-buffers: $(REV4_FINAL).def flow/hold_buffers.py
+	@mkdir -p $(REV4_DIR)/checks
+	python3 flow/hold_buffers.py $< $(addprefix --lef ,$(G1200_LEFS)) --max-scan $(G1200_MAX_SCAN_HOLD) --max-total $(G1200_MAX_HOLD) \
+		> $(REV4_DIR)/checks/hold_buffers.txt || { cat $(REV4_DIR)/checks/hold_buffers.txt; exit 1; }
+	@cat $(REV4_DIR)/checks/hold_buffers.txt
+
+# the compact's spare plan still holds, with the revision's spares wired up and the free ones counted
+rev4-spares: $(REV4_FINAL).def flow/spare_check.py flow/spare_plan.tcl
+	@mkdir -p $(REV4_DIR)/checks
+	$(COMPACT_SPARE_CHECK) --used $< > $(REV4_DIR)/checks/spares.txt || { cat $(REV4_DIR)/checks/spares.txt; exit 1; }
+	@cat $(REV4_DIR)/checks/spares.txt
+
+# every layer of the two GDS files, with M5 to M7 and their vias held
+rev4-layers: $(REV4_FINAL).gds $(COMPACT_FINAL).gds flow/layer_change.py
+	@mkdir -p $(REV4_DIR)/checks
+	$(KLAYOUT_PYTHON) flow/layer_change.py $(COMPACT_FINAL).gds $< --layers all --held $(REV3_HELD) \
+		> $(REV4_DIR)/checks/layers.txt || { cat $(REV4_DIR)/checks/layers.txt; exit 1; }
+	@cat $(REV4_DIR)/checks/layers.txt
+
+rev4-tie-cell-drc: $(REV4_FINAL).gds flow/tie_cell_drc.py
+	$(KLAYOUT_PYTHON) flow/tie_cell_drc.py $< --deck $(BACKEND_PLATFORM)/drc/asap7.lydrc \
+		--cells $(BACKEND_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds --work $(REV4_DIR)/tie_cell_drc > $(REV4_DIR)/tie_cell_drc.txt \
+		|| { cat $(REV4_DIR)/tie_cell_drc.txt; exit 1; }
+	@cat $(REV4_DIR)/tie_cell_drc.txt
+
+rev4-picture: rev4-layout
+	$(REV4_MAKE) $(REV4_FINAL).png
+	python3 flow/picture_marks.py --png $(REV4_FINAL).png --def $(REV4_FINAL).def --out doc/layout_rev4.png \
+		--mark $$(grep -o 'spare_c[0-9]*_[a-z0-9]*_[0-9]*' $(REV4_PATCH)/spare_patch.tcl | sort -u) spare_id_0 spare_id_1 spare_id_2
+
+# The hold step on a mapping with the flop choice reversed (the spare flop farthest in arrival from
+# its partners) and a 20 ps margin, laid out and timed in a folder of its own.
+REV4_REVERSED = $(REV4_DIR)/reversed
+
+rev4-hold-reversed:
+	$(MAKE) --no-print-directory REV4_PATCH=$(REV4_REVERSED)/patch REV4_LAYOUT=$(REV4_REVERSED)/layout \
+		REV4_HOLD_OPTIONS="$(REV4_HOLD_OPTIONS) --reverse-flops --hold-margin 20" $(REV4_REVERSED)/layout/$(REV4_STAGE)_flow_pins.txt \
+		$(REV4_REVERSED)/layout/$(REV4_STAGE)_shift_pins.txt
+
+# With no delay cell in reach, a hop short of the margin must stop the mapping with its figure.
+rev4-hold-faults: $(REV4_PATCH)/spare_patch.tcl
+	@mkdir -p $(REV4_DIR)/checks
+	@if python3 flow/spare_map.py assign --patch $(REV4_PATCH)/patch.json --mapped $(REV4_PATCH)/cone_mapped.v \
+		--new $(REV4_SYNTH)/tcb.v --def $(REV4_START).def --prefix eco_status_refused $(REV4_HOLD_OPTIONS) --hold-margin 20 --reach 0 \
+		--tcl $(REV4_DIR)/checks/hold_fault.tcl --report $(REV4_DIR)/checks/hold_fault_report.txt > $(REV4_DIR)/checks/hold_fault.txt 2>&1; then \
+		echo "rev4-hold-faults: a hop short of hold was mapped with no delay cell in reach"; exit 1; fi
+	@grep -q "ps of hold at FF, under 20 ps, and no free delay cell lies within 0 um" $(REV4_DIR)/checks/hold_fault.txt \
+		|| { cat $(REV4_DIR)/checks/hold_fault.txt; echo "rev4-hold-faults: stopped for another reason"; exit 1; }
+	@cat $(REV4_DIR)/checks/hold_fault.txt
+	@echo "rev4-hold-faults: the mapping stops on a hop short of hold with no delay cell in reach"
