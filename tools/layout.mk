@@ -41,8 +41,8 @@ check-floorplan: $(LAYOUT_DIR)/check_floorplan.txt
 # a stage reruns when the content of its inputs or settings changes, not their dates
 define layout_hash
 	@mkdir -p $(@D)
-	@{ $(LAYPNR) --version; sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ $(LAYPNR) --version; sha256sum $(1); echo '$(2)'; } > $@.new.$$$$$$$$; \
+	if cmp -s $@.new.$$$$$$$$ $@; then rm $@.new.$$$$$$$$; else mv $@.new.$$$$$$$$ $@; fi
 endef
 
 # one stage: laypnr stops at any dropped or guessed constraint, then makes its end checks
