@@ -26,8 +26,8 @@ $(PLATFORM)/tech.lef: $(PLATFORM)/inputs.sha256
 
 $(PLATFORM)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum flow/tech/seven_layer.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum flow/tech/seven_layer.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 platform: $(PLATFORM)/tech.lef
 

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Full sign-off of the seven layouts: revision 1 (release 1.0), its drop-red ECO (release 1.1),
+# Full sign-off of the eight layouts: revision 1 (release 1.0), its drop-red ECO (release 1.1),
 # revision 2 laid out in full (release 1.2), the 1.2 GHz grade (release 1.3), the grade's spare-cell
-# base and revision 3 made on it in metal only (release 1.4), and the compact derivative (release
-# 1.5), each to GDS, then the sign-off command and the project's own checks.
+# base and revision 3 made on it in metal only (release 1.4), the compact derivative (release 1.5)
+# and revision 4 made on it in metal only (release 1.6), each to GDS, then the sign-off command and
+# the project's own checks.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -58,9 +59,14 @@ make base-handoff THREADS="$threads" || exit 1
 make rev3-synth THREADS="$threads" || exit 1
 make rev3-handoff THREADS="$threads" || exit 1
 
-# the compact derivative
+# the compact derivative, and revision 4 on its routed database
 make compact-handoff THREADS="$threads" || exit 1
+make rev4-synth THREADS="$threads" || exit 1
+make rev4-handoff THREADS="$threads" || exit 1
 
+# The layouts' checks run in two streams side by side, each a sign-off at a time with the
+# project's checks of that layout after it; they read the built layouts and write apart.
+releases_1_0_to_1_3() {
 check signoff signoff_pass tcb
 check scan-shift make scan-shift NETLIST="$final.v"
 check reset-xcheck make reset-xcheck
@@ -113,6 +119,9 @@ check mixed-phases make mixed-phases
 check mixed-phases-fail make mixed-phases-faults
 check g1200-tie-cells make g1200-tie-cell-drc THREADS="$threads"
 
+}
+
+releases_1_4_to_1_6() {
 check signoff-spare-base signoff_pass tcb_spare_base
 check base-model make base-model-check
 check base-equals-rev2 make base-equivalence-rev2 THREADS="$threads"
@@ -162,8 +171,35 @@ check compact-spares-fail make compact-spares-faults THREADS="$threads"
 check compact-spare-clock-fail make compact-spare-clock-faults THREADS="$threads"
 check compact-tie-cells make compact-tie-cell-drc THREADS="$threads"
 
+check signoff-rev4 signoff_pass tcb_rev4
+check rev4-model make rev4-model-check
+check rev4-equals-rtl make rev4-equivalence THREADS="$threads"
+check rev4-scan-shift make rev4-scan-shift THREADS="$threads"
+check rev4-reset-xcheck make rev4-reset-xcheck THREADS="$threads"
+check rev4-reset-xcheck-netlist make rev4-reset-xcheck-netlist THREADS="$threads"
+check rev4-clock-report make rev4-clock-report THREADS="$threads"
+check rev4-vt-share make rev4-vt-share THREADS="$threads"
+check rev4-track-table make rev4-track-table THREADS="$threads"
+check rev4-timing-views make rev4-views THREADS="$threads"
+check rev4-floorplan make rev4-check-floorplan THREADS="$threads"
+check rev4-hold-buffers make rev4-hold-buffers THREADS="$threads"
+check rev4-spares make rev4-spares THREADS="$threads"
+check rev4-layers make rev4-layers THREADS="$threads"
+check rev4-tie-cells make rev4-tie-cell-drc THREADS="$threads"
+check rev4-hold-reversed make rev4-hold-reversed THREADS="$threads"
+check rev4-hold-fail make rev4-hold-faults THREADS="$threads"
+}
+
+releases_1_0_to_1_3 > "$logs/stream_1.txt" 2>&1 &
+first=$!
+releases_1_4_to_1_6 > "$logs/stream_2.txt" 2>&1 &
+second=$!
+wait "$first" "$second"
+cat "$logs/stream_1.txt" "$logs/stream_2.txt"
+passed=$(cat "$logs/stream_1.txt" "$logs/stream_2.txt" | grep -c '^PASS ')
+failed=$(cat "$logs/stream_1.txt" "$logs/stream_2.txt" | grep -c '^FAIL ')
 if [ "$failed" -ne 0 ]; then
-    echo "failed: ${failures[*]}"
+    echo "failed: $(cat "$logs/stream_1.txt" "$logs/stream_2.txt" | sed -n 's/^FAIL \([^,]*\),.*/\1/p' | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
