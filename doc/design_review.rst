@@ -507,8 +507,9 @@ reference model run as ``test=case`` with the named case file.
      - The read select stays in its gather channel once no rows are left
        behind the outer meter columns (J3), and the read registers gather
        again by the banks' read pins.
-     - ``make compact-clock-report``: skew 27.1, 22.6 and 21.3 ps at SS, TT
-       and FF (run 30)
+     - ``make compact-clock-report``: skew 30.1, 24.7 and 22.5 ps at SS, TT
+       and FF on the signed-off layout (runs 30 and 31); attempt 4 of run 30
+       had 27.1, 22.6 and 21.3 ps
      - closed, run 30
    * - J3
      - The 4 um of rows at each core edge held 649 logic cells west and 505

@@ -238,6 +238,8 @@ latency included. ``ID`` reads 2 in both grades, since the grade is set by
 the clock that the chip supplies, which software knows. Release 1.4 lays
 the grade out again with spare cells, with the same ports, registers and
 ``ID``, and revision 3 of that layout runs at 0.833 ns as well and reads 3.
+The compact derivative of release 1.5 is revision 3 in a smaller outline,
+and revision 4 (release 1.6), made on it, runs at 0.833 ns and reads 4.
 
 Slot scheduling
 ---------------
@@ -647,7 +649,8 @@ hides a refused ``COMMAND`` write and an access to an undefined address.
   address. It is set at the ``pclk`` edge that ends the access, so a
   ``STATUS`` read that follows reads it set.
 * It is cleared at the end of a ``COMMAND`` write that starts a command, at
-  the same edge as ``done`` and ``error``, and by the APB reset. A core reset
+  the same edge as ``done`` and ``error``, and by the APB reset, at every
+  ``pclk`` edge until the reset synchronizer has released. A core reset
   alone leaves it as it is.
 * It reads while the core is in reset, as every ``STATUS`` bit does.
   Writes to ``STATUS`` are still ignored without an error, so software
@@ -668,14 +671,17 @@ Its outcome where it meets another event:
    * - an access to an undefined address in the first cycle after the APB
        reset ends
      - the access waits while ``apb_pready`` is low (Registers, above), then
-       ends with ``apb_pslverr`` and sets ``refused``; the APB reset cleared
-       the bit, so a following ``STATUS`` read shows ``refused`` set and
-       ``busy``, ``done`` and ``error`` clear
+       ends with ``apb_pslverr`` and sets ``refused``. A following ``STATUS``
+       read gives ``0x10`` once ``core_reset`` has cleared (``0x18`` while
+       the core is in reset)
+   * - an access that ``presetn`` cuts short
+     - sets nothing, since the access does not end with ``apb_pslverr``;
+       ``refused`` reads zero after the APB reset
    * - a core reset while ``refused`` is set
      - ``refused`` stays set through the core reset and after it;
        ``core_reset`` is set as usual, and a command that was busy ends with
        ``error``. A ``COMMAND`` write during the core reset is refused and
-       sets ``refused`` again
+       leaves ``refused`` set
    * - a ``COMMAND`` write that starts a command after a refused access
      - the starting write clears ``refused`` at its end, when ``busy`` is
        set: ``STATUS`` reads ``0x01`` while the command is busy
@@ -832,7 +838,8 @@ Both clocks run during either reset.
      - table contents, the core's read holding register
    * - ``presetn``
      - 30 ns (three ``pclk`` periods)
-     - ``STATUS`` (``refused`` included), the APB side of the command handshake
+     - ``busy``, ``done``, ``error`` and ``refused`` in ``STATUS``, the APB
+       side of the command handshake
      - ``COMMAND``, ``INDEX``, ``DATA0`` to ``DATA7``, ``READ0`` to
        ``READ7``, and every core state
 

@@ -1092,8 +1092,8 @@ layout stays as released.
 
 The bit is one register on the free ``pclk``. A spare flop has no reset pin
 and no clock gate, so the RTL writes it every cycle with its next value:
-zero while the APB reset is asserted or when a ``COMMAND`` write starts a
-command, one at the end of an access that ends with ``apb_pslverr``, and its
+zero while the synchronized APB reset is asserted (two ``pclk`` edges past
+the rise of ``presetn``) or when a ``COMMAND`` write starts a command, one at the end of an access that ends with ``apb_pslverr``, and its
 own value otherwise. ``prdata[4]`` takes it in a ``STATUS`` read.
 
 The ECO stage takes the functional patch from the compact's netlist as the
