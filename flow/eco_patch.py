@@ -28,9 +28,11 @@ MIN_DIFFERENCES = 8
 # functional mode
 HELD = {"scan_en": 0, "test_mode": 0}
 
-# port bits held in the last share of the vectors (--focus), so that a rare transfer is exercised
+# port bits held in a slice of the vectors (--focus), one slice a group, so that a rare transfer is
+# exercised; the slices are the first two, whose other bits are drawn without bias
 FOCUS = {}
-FOCUS_SHARE = 4
+FOCUS_SLICE = WIDTH // len(BIASES)
+FOCUS_GROUPS = 2
 
 
 # liberty: pin directions, output functions, and the next state of flops
@@ -301,10 +303,9 @@ class Simulation:
                     other = generator.getrandbits(chunk)
                     bits = bits & other if lean == 0 else bits | other
                 value |= bits << (part * chunk)
-            if key[0] == "port" and key[1] in FOCUS:
-                share = WIDTH // FOCUS_SHARE
-                held = ((1 << share) - 1) << (WIDTH - share)
-                value = value & ~held | (held if FOCUS[key[1]] else 0)
+            for group, bit in FOCUS.get(key[1], []) if key[0] == "port" else []:
+                held = ((1 << FOCUS_SLICE) - 1) << (group * FOCUS_SLICE)
+                value = value & ~held | (held if bit else 0)
             self.seeds[key] = value
         return self.seeds[key]
 
@@ -425,8 +426,8 @@ def main():
     parser.add_argument("--json", help="the patch also as JSON, for spare-cell mapping")
     parser.add_argument("--mend-first", action="store_true",
                         help="try mending gates before substitutions, with the new registers' outputs as inputs")
-    parser.add_argument("--focus", action="append", default=[], metavar="PORT=VALUE",
-                        help="hold a port or bus at a value in a quarter of the vectors")
+    parser.add_argument("--focus", action="append", default=[], metavar="PORT=VALUE[,PORT=VALUE]",
+                        help="hold ports or buses at values in an eighth of the vectors, an eighth a group")
     args = parser.parse_args()
 
     layout = Netlist(args.layout)
@@ -434,14 +435,17 @@ def main():
     # cells without pins (taps) have no function
     for netlist in (layout, new):
         netlist.instances = {name: inst for name, inst in netlist.instances.items() if inst.pins}
-    for item in args.focus:
-        name, value = item.split("=")
-        bits = [port for port in layout.inputs if port == name or port.startswith(name + "[")]
-        if not bits:
-            sys.exit(f"eco_patch: no input port {name} to focus on")
-        for port in bits:
-            index = int(port[len(name) + 1:-1]) if "[" in port else 0
-            FOCUS[port] = (int(value, 0) >> index) & 1
+    if len(args.focus) > FOCUS_GROUPS:
+        sys.exit(f"eco_patch: at most {FOCUS_GROUPS} focus groups")
+    for group, items in enumerate(args.focus):
+        for item in items.split(","):
+            name, value = item.split("=")
+            bits = [port for port in layout.inputs if port == name or port.startswith(name + "[")]
+            if not bits:
+                sys.exit(f"eco_patch: no input port {name} to focus on")
+            for port in bits:
+                index = int(port[len(name) + 1:-1]) if "[" in port else 0
+                FOCUS.setdefault(port, []).append((group, (int(value, 0) >> index) & 1))
     masters = {i.master for i in layout.instances.values()} | {i.master for i in new.instances.values()}
     library = read_liberty(args.lib, masters)
     seeds = {}

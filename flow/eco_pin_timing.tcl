@@ -7,9 +7,12 @@ read_spef $::env(ECO_SPEF)
 set mode $::env(ECO_TIME_MODE)
 
 # setup and hold through every pin of the changed nets, at each corner
-set nets_file [open $::env(ECO_NETS)]
-set names [split [string trim [read $nets_file]] \n]
-close $nets_file
+set names {}
+if {$::env(ECO_NETS) ne ""} {
+    set nets_file [open $::env(ECO_NETS)]
+    set names [split [string trim [read $nets_file]] \n]
+    close $nets_file
+}
 set out [open $::env(ECO_PIN_TIMING) w]
 set timed 0
 set untimed 0
@@ -63,9 +66,27 @@ foreach corner $corners {
     }
 }
 puts "eco_timing: $mode, $timed pins on [llength $names] changed nets timed, $untimed on no timed path, $missed slacks negative"
-if {$timed == 0} {
+
+# the whole design too, since new wires couple to nets that the change does not touch
+foreach corner $corners {
+    foreach delay {max min} {
+        set end {}
+        foreach path [sta::find_timing_paths -path_delay $delay -scenes $corner] {
+            if {$end eq {} || [$path slack] < [$end slack]} {
+                set end $path
+            }
+        }
+        set slack [expr {[$end slack] * 1e12}]
+        puts [format "eco_timing: %s %s design worst %s %.1f ps at %s" $mode $corner \
+            [expr {$delay eq "max" ? "setup" : "hold"}] $slack [get_full_name [$end pin]]]
+        if {$slack < 0} {
+            incr missed
+        }
+    }
+}
+if {$timed == 0 && [llength $names] > 0} {
     error "eco_timing: no pin of the changed nets was timed"
 }
 if {$missed > 0} {
-    error "eco_timing: $missed negative slacks at pins of the changed nets in $mode mode"
+    error "eco_timing: $missed negative slacks at pins of the changed nets or in the design in $mode mode"
 }

@@ -308,7 +308,8 @@ class HoldStep:
                         continue
                     out_pin = "QN" if "QN" in self.timing[launch_master].directions else "Q"
                     clock_to_q = spare_hold.fastest(self.timing[launch_master], out_pin, "CLK")
-                slack = launch_arrival + clock_to_q + delay - capture_arrival - hold_time
+                slack = (launch_arrival + (clock_to_q + delay) * self.args.early_derate - capture_arrival - hold_time
+                         - self.args.hold_uncertainty)
                 result.append((slack, launch_comp, capture_comp, launch_arrival, capture_arrival, clock_to_q + delay,
                                hold_time, key, where))
         return result
@@ -316,7 +317,9 @@ class HoldStep:
     def repair(self, chosen, free, place):
         margin = self.args.hold_margin
         hops = self.hops(chosen)
-        self.report.append(f"hold step: {len(hops)} new hops, margin {margin:g} ps, estimates at FF")
+        self.report.append(f"hold step: {len(hops)} new hops, margin {margin:g} ps, estimates at FF with "
+                           f"{self.args.hold_uncertainty:g} ps of uncertainty and the patch's delays derated by "
+                           f"{self.args.early_derate:g}")
         short = {}
         for slack, launch, capture, arrival_l, arrival_c, path, hold_time, key, where in sorted(hops):
             self.report.append(f"  {launch} -> {capture}: launch {arrival_l:.1f} ps, capture {arrival_c:.1f} ps, "
@@ -348,6 +351,18 @@ class HoldStep:
                                f"{slack + delay:.1f} ps, {math.hypot(place[spare][0] - x, place[spare][1] - y):.1f} um away")
         if not short:
             self.report.append(f"  every new hop keeps {margin:g} ps: no delay cell")
+
+
+def relax(names, position, cells, fixed, readers, args):
+    """Each cell to the centre of the pins and cells on its nets, twenty times over."""
+    for _ in range(20):
+        for name in names:
+            points = []
+            for key in cells[name][1].values():
+                points.extend(fixed.get(key, []) * args.fixed_weight)
+                points.extend(position[other] for other in readers[key] if other != name)
+            if points:
+                position[name] = centre(points)
 
 
 def centre(points):
@@ -477,14 +492,7 @@ def assign(args):
     for name, (master, pins) in cells.items():
         points = [p for key in pins.values() for p in fixed.get(key, [])]
         position[name] = centre(points) if points else centre(list(place.values()))
-    for _ in range(20):
-        for name, (master, pins) in cells.items():
-            points = []
-            for key in pins.values():
-                points.extend(fixed.get(key, []) * args.fixed_weight)
-                points.extend(position[other] for other in readers[key] if other != name)
-            if points:
-                position[name] = centre(points)
+    relax(list(cells), position, cells, fixed, readers, args)
     # A register takes a spare flop of its own clock, which must be a port's free-running clock,
     # since a spare flop hangs on the tree as a plain sink.
     clocks = {}
@@ -517,6 +525,10 @@ def assign(args):
             best = min(pool, key=lambda s: (math.hypot(place[s][0] - x, place[s][1] - y), s))
         pool.remove(best)
         chosen[name] = best
+        if args.driver_points and name.startswith("register:"):
+            for pin in ("D", "QN"):
+                fixed[cells[name][1][pin]].append(place[best])
+            relax([other for other in cells if other not in chosen], position, cells, fixed, readers, args)
         for other in cells:
             if other not in chosen:
                 continue
@@ -615,6 +627,8 @@ def main():
     two.add_argument("--libs", nargs="+", default=[], help="libraries at FF, for the hold step")
     two.add_argument("--data-arrivals", help="earliest data arrival at FF on the layout nets that the patch reads")
     two.add_argument("--hold-margin", type=float, default=3.2, help="ps of estimated hold slack that a new hop keeps")
+    two.add_argument("--hold-uncertainty", type=float, default=0.0, help="ps of hold uncertainty of the constraints")
+    two.add_argument("--early-derate", type=float, default=1.0, help="early derate of the patch's cell delays")
     two.add_argument("--window", type=float, default=10.0, help="ps between a spare flop's leaf and its partners'")
     two.add_argument("--reach", type=float, default=50.0, help="um from a capture pin to a delay cell")
     two.add_argument("--reverse-flops", action="store_true", help="take the spare flop farthest in arrival")
