@@ -33,12 +33,15 @@ REV4_ARRIVALS = $(COMPACT_LAYOUT)/7_eco_clocks/func_FF.txt
 REV4_FF_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
 	$(firstword $(wildcard $(SYNTH_KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))))
 
-# The STATUS read is one address in 4,096, so a quarter of the simulated vectors hold a STATUS
-# read in its first access cycle, and the mending gate may take the new register's output.
-REV4_PATCH_OPTIONS = --mend-first --focus apb_paddr=0x004 --focus apb_psel=1 --focus apb_penable=1 --focus apb_pwrite=0
-REV4_HOLD_OPTIONS = --driver-points --fixed-weight 4 --arrivals $(REV4_ARRIVALS) --data-arrivals $(REV4_PATCH)/arrivals.txt --libs $(REV4_FF_LIBS) --hold-margin 3.2 --window 10 --reach 50
+# A STATUS read and a COMMAND write are one address in 4,096 each, so an eighth of the simulated
+# vectors hold each of them, and the mending gate may take the new register's output. Without the
+# COMMAND write, the APB reset alone passed for the bit's clear term (design review, row K1).
+REV4_PATCH_OPTIONS = --mend-first --focus apb_paddr=0x004,apb_psel=1,apb_penable=1,apb_pwrite=0 \
+	--focus apb_paddr=0x008,apb_psel=1,apb_penable=1,apb_pwrite=1,apb_pwdata=0x10
+REV4_HOLD_OPTIONS = --driver-points --fixed-weight 4 --arrivals $(REV4_ARRIVALS) --data-arrivals $(REV4_PATCH)/arrivals.txt \
+	--libs $(REV4_FF_LIBS) --hold-margin 3.2 --hold-uncertainty 8 --early-derate 0.95 --window 10 --reach 50
 
-.PHONY: rev4-patch rev4-layout rev4-gds rev4-handoff rev4-views
+.PHONY: rev4-patch rev4-layout rev4-gds rev4-handoff rev4-views rev4-start-timing
 
 $(REV4_ARRIVALS): $(COMPACT_LAYOUT)/7_eco_clocks.txt ;
 
@@ -58,6 +61,7 @@ $(REV4_PATCH)/spare_patch.tcl: $(REV4_PATCH)/inputs
 		print("\n".join(sorted({n for c in patch["gates"] + patch["registers"] for p, (k, n) in c["pins"].items() \
 		if k == "layout" and p != "CLK"})))' $(REV4_PATCH)/patch.json > $(REV4_PATCH)/arrival_nets.txt
 	$(REV4_ENV) RESULTS_DIR=$(abspath $(REV4_PATCH)) ECO_START_DB=$(abspath $(REV4_START).odb) \
+	SDC=$(abspath $(G1200_CONSTRAINTS)/tcb_func.sdc) \
 	ECO_ARRIVAL_NETS=$(abspath $(REV4_PATCH)/arrival_nets.txt) ECO_ARRIVALS=$(abspath $(REV4_PATCH)/arrivals.txt) \
 	LAYOUT_STAGE=flow/eco_arrivals.tcl LAYOUT_CHECKS='placement routed' \
 	$(LAYPNR) --no-guess --allow $(BACKEND_ALLOW) -exit tools/backend_stage.tcl > $(REV4_PATCH)/arrivals.log 2>&1 \
@@ -110,8 +114,8 @@ $(REV4_FINAL).odb: $(REV4_FINAL)_routed.odb flow/eco_spare_time.tcl
 
 $(REV4_FINAL).def $(REV4_FINAL).v: $(REV4_FINAL).odb ;
 
-# setup and hold at every pin of the changed nets, at SS, TT and FF, in each mode; a negative
-# slack stops the stage
+# setup and hold at every pin of the changed nets and over the design, at SS, TT and FF, in each
+# mode with the sign-off's constraints; a negative slack stops the stage
 $(REV4_FINAL)_%_pins.txt: $(REV4_FINAL).odb flow/eco_pin_timing.tcl $(G1200_CONSTRAINTS)/tcb_%.sdc
 	@rm -f $@
 	$(REV4_ENV) ECO_FINAL_DB=$(abspath $<) ECO_NETS=$(abspath $(REV4_FINAL)_nets.txt) ECO_SPEF=$(abspath $(REV4_FINAL).spef) \
@@ -122,7 +126,20 @@ $(REV4_FINAL)_%_pins.txt: $(REV4_FINAL).odb flow/eco_pin_timing.tcl $(G1200_CONS
 	@grep "^eco_timing" $(REV4_FINAL)_$*_pins.log
 	@mv $@.new $@
 
-rev4-layout: $(REV4_FINAL)_flow_pins.txt $(REV4_FINAL)_shift_pins.txt
+rev4-layout: $(REV4_FINAL)_func_pins.txt $(REV4_FINAL)_shift_pins.txt
+
+# the same reading of the whole design on the compact's database, for the record
+$(REV4_DIR)/start_%_timing.txt: $(REV4_START).odb flow/eco_pin_timing.tcl $(G1200_CONSTRAINTS)/tcb_%.sdc
+	@mkdir -p $(REV4_DIR)
+	$(REV4_ENV) RESULTS_DIR=$(abspath $(REV4_DIR)) ECO_FINAL_DB=$(abspath $<) ECO_NETS= ECO_SPEF=$(abspath $(REV4_START).spef) \
+	ECO_TIME_SDC=$(abspath $(G1200_CONSTRAINTS)/tcb_$*.sdc) ECO_TIME_MODE=$* ECO_PIN_TIMING=$(abspath $@.pins) \
+	LAYOUT_STAGE=flow/eco_pin_timing.tcl LAYOUT_CHECKS='placement routed' \
+	$(LAYPNR) --no-guess --allow $(BACKEND_ALLOW) -exit tools/backend_stage.tcl > $(REV4_DIR)/start_$*_timing.log 2>&1 \
+		|| { tail -n 5 $(REV4_DIR)/start_$*_timing.log; exit 1; }
+	@grep "^eco_timing" $(REV4_DIR)/start_$*_timing.log > $@
+	@cat $@
+
+rev4-start-timing: $(REV4_DIR)/start_func_timing.txt $(REV4_DIR)/start_shift_timing.txt
 
 REV4_MAKE = $(MAKE) --no-print-directory CONSTRAINTS_DIR=$(G1200_CONSTRAINTS) LAYOUT_DIR=$(REV4_LAYOUT) LAYOUT_LAST=$(REV4_FINAL) \
 	HANDOFF_DIR=$(REV4_DIR)/handoff CHECKS_DIR=$(REV4_DIR)/checks CHECKS_DESIGN=$(REV4_SRC)/design.json NETLIST=$(REV4_FINAL).v \
@@ -210,7 +227,7 @@ REV4_REVERSED = $(REV4_DIR)/reversed
 
 rev4-hold-reversed:
 	$(MAKE) --no-print-directory REV4_PATCH=$(REV4_REVERSED)/patch REV4_LAYOUT=$(REV4_REVERSED)/layout \
-		REV4_HOLD_OPTIONS="$(REV4_HOLD_OPTIONS) --reverse-flops --hold-margin 20" $(REV4_REVERSED)/layout/$(REV4_STAGE)_flow_pins.txt \
+		REV4_HOLD_OPTIONS="$(REV4_HOLD_OPTIONS) --reverse-flops --hold-margin 20" $(REV4_REVERSED)/layout/$(REV4_STAGE)_func_pins.txt \
 		$(REV4_REVERSED)/layout/$(REV4_STAGE)_shift_pins.txt
 
 # With no delay cell in reach, a hop short of the margin must stop the mapping with its figure.
