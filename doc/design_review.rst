@@ -8,9 +8,11 @@ C1 to C6, the drop-red change of revision 2 added D1, the reading of release
 1.1 added E1 to E3, the reading of release 1.2 and the 1.2 GHz grade added
 F1 to F4, the reading of release 1.3 added G1 to G3, and the reading of
 release 1.4, the spare-cell base and its metal-only revision 3, added H1 to
-H8, and the reading of the compact derivative's plan added J1 to J5. Each
-row gives the failing case, its severity, the fix that the specification
-carries, and the test or run that covers it. Rows H1 to J5 give the fix
+H8, the reading of the compact derivative's plan added J1 to J5, and the
+reading of revision 4's plan and its first metal-only layout added K1 to
+K5. Each row gives the failing case, its severity, the fix that the
+specification carries, and the test or run that covers it. Rows H1 to K5
+give the fix
 taken, or the fix proposed where the row is still open. A row
 stays open until that test or run exists and passes. The status column names
 the run that last showed it. The bench runs are named as in the design
@@ -551,3 +553,69 @@ reference model run as ``test=case`` with the named case file.
      - the sign-off's ``ir`` and the goal ``ir_drop_pct`` at most 1.5
        (run 30)
      - closed, run 30
+   * - K1
+     - The first patch reused the layout net of the synchronized APB reset
+       as the bit's clear term, where revision 4 needs the APB reset and no
+       command start. The patch's simulation held a ``STATUS`` read in a
+       quarter of its vectors but almost never a starting ``COMMAND`` write,
+       so the two nets looked equal. On the routed netlist ``STATUS`` read
+       ``0x11`` after a command start and ``0x12`` after its end, where the
+       RTL gives ``0x01`` and ``0x02``. The stage passed, and the sign-off's
+       ``equiv`` failed it (5 of 6 items).
+     - high
+     - The patch's simulation takes focus groups in the two slices of its
+       vectors that are drawn without bias, a ``STATUS`` read and a starting
+       ``COMMAND`` write, and now reuses the net of the reset and no command
+       start (``_14166_``). Matching by simulation stays a heuristic, and
+       the sign-off's equivalence and gate-level bench are the proof.
+     - the sign-off's ``equiv``, ``rtl`` and ``gatesim`` on revision 4, whose
+       registers run starts a command after a refused access (run 32)
+     - closed, run 32
+   * - K2
+     - The hold estimate left out the 8 ps of hold uncertainty and the 5%
+       early derate, while the stage's reading after routing holds them, so
+       a short hop estimated between 3.2 and about 18 ps would get no delay
+       cell and then stop the stage after routing.
+     - medium
+     - The estimate subtracts the constraints' hold uncertainty and derates
+       the patch's delays by 0.95, and the stage reads pin timing with the
+       sign-off's constraints, so both judge in the sign-off's terms. The
+       clock arrivals stay at the clock report's midpoints, which leaves
+       out the common path's derate.
+     - ``build/rev4/patch/spare_report.txt`` against the pin timing of the
+       stage (run 32)
+     - closed, run 32
+   * - K3
+     - The next-value gates went to the south cluster, 54 um from the flop,
+       so the register's output ran out and back over about 108 um. Once
+       the second flop of the southern ``pclk`` cluster is used, 13 APB
+       registers lie more than 50 um from a free ``pclk`` spare flop.
+     - low
+     - Once a register has its spare flop, its pins join the fixed points and
+       the gates are placed again, so the gate that drives its data now
+       stands in its cluster. The specification gives the ``pclk`` flop
+       budget: three of four left, one of them in the south.
+     - the mapping of run 32
+     - closed, run 32
+   * - K4
+     - The stage read only pins on the changed nets, while new wires couple
+       to nets that the change does not touch: the flow's design-wide hold at
+       FF went from 1.3 to 0.2 ps on a path through no changed pin.
+     - low
+     - The pin timing session also reads the whole design's worst setup and
+       hold at each corner in each mode, fails on a negative slack, and the
+       same reading of the compact is kept for the record.
+     - ``make rev4-layout`` and ``make rev4-start-timing`` (run 32)
+     - closed, run 32
+   * - K5
+     - The interface gave no ``STATUS`` value after an undefined access at
+       the end of the APB reset, said "sets ``refused`` again" where the bit
+       is already set, had no case for an access that ``presetn`` cuts
+       short, and said that ``presetn`` clears ``STATUS`` while
+       ``core_reset`` follows the core. The specification said the bit
+       clears while ``presetn`` is asserted, where the RTL clears it on the
+       synchronized reset.
+     - low
+     - The wording is corrected in both documents.
+     - the testbench's registers and resets runs (run 32)
+     - closed, run 32

@@ -1102,7 +1102,9 @@ in 4,096, so a quarter of the simulated vectors hold one, and the end point
 ``prdata[4]``, which only gains a term, is mended by a gate at its pin whose
 other input may combine the new register's output with a net of the layout.
 The patch is then one register and five gates, synthesized onto the spare
-types as six spare gates:
+types as six spare gates. Each gate is placed again once the register has
+its spare flop, so the gate that drives the register's data stands in the
+flop's cluster:
 
 .. list-table::
    :header-rows: 1
@@ -1113,9 +1115,15 @@ types as six spare gates:
    * - ``refused`` register
      - ``SDFHx1`` on ``pclk``
      - 19, the southern ``pclk`` cluster
-   * - set, clear and reset terms of its next value
-     - ``AND2``, ``NAND2``, ``INV``, ``AOI21``
+   * - set term (a selected access in its error cycle)
+     - ``AND2``, ``NAND2``
      - 16, beside the APB read registers
+   * - clear and reset term (APB reset or command start)
+     - ``INV``
+     - 03, by the driver of that term
+   * - next value from the terms and the register's output
+     - ``AOI21``
+     - 19, beside the register
    * - ``prdata[4]``: its old data or ``refused`` in a ``STATUS`` read
      - ``INV``, ``OAI21``
      - 16
@@ -1141,3 +1149,10 @@ layers, M5 to M7 and the vias V4 to V6 stay as they are, so the change
 costs the masks of M1 to M4 and the vias V1 to V3, as revision 3's did. The
 used spare flop stays in its ``pclk`` scan chain, so scan shift loads and
 observes the bit as every other flop.
+
+Three of the four ``pclk`` spare flops stay free: the other flop of cluster
+19 and both of cluster 18. Every APB register is within 37.3 um of one of
+them, but once the second flop of cluster 19 is used, 13 APB registers on
+the south edge lie more than 50 um from a free ``pclk`` flop, so a later
+APB change that needs two registers there takes the second from cluster 18
+and its longer wires (design review, row K3).

@@ -89,6 +89,21 @@ tcb_rev3,setup_slack_ns,0.052192
 tcb_rev3,synth_cells,12160
 tcb_rev3,timed_endpoints,19588
 tcb_rev3,wire_length_um,479208
+tcb_rev4,bench_latency_cycles,13
+tcb_rev4,bench_mdesc_per_s,600.17
+tcb_rev4,cell_area_um2,2580.15
+tcb_rev4,core_area_um2,42921.5
+tcb_rev4,die_area_um2,43834
+tcb_rev4,excepted_endpoints,3120
+tcb_rev4,exceptions,16
+tcb_rev4,hold_slack_ns,0.009236
+tcb_rev4,max_delays_ns,0.833
+tcb_rev4,period_ns,0.833
+tcb_rev4,power_mw,152.615
+tcb_rev4,setup_slack_ns,0.037197
+tcb_rev4,synth_cells,12175
+tcb_rev4,timed_endpoints,19622
+tcb_rev4,wire_length_um,476183
 tcb_spare_base,bench_latency_cycles,13
 tcb_spare_base,bench_mdesc_per_s,600.17
 tcb_spare_base,cell_area_um2,2575.91

@@ -54,7 +54,8 @@ check compact-floorplan make compact-check-placed THREADS="$threads"
 check compact-spares make compact-spares-placed THREADS="$threads"
 check compact-early signoff_partial "$logs/compact-early.txt" signoff/tcb_compact.toml --early build/compact/layout/2_place.def --out "$logs/signoff-compact-early" -j "$threads"
 check rev3-model make rev3-model-check
-check rev3-function signoff_partial "$logs/rev3-function.txt" signoff/tcb_rev3.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff-rev3-function" -j "$threads"
+check rev4-model make rev4-model-check
+check rev4-function signoff_partial "$logs/rev4-function.txt" signoff/tcb_rev4.toml --only lock,design,bench,coverage,mutants --out "$logs/signoff-rev4-function" -j "$threads"
 check unit-tests make unit-tests THREADS="$threads"
 check unit-tests-fail make unit-tests-faults THREADS="$threads"
 
