@@ -156,7 +156,7 @@ rev4-views: rev4-handoff
 
 .PHONY: rev4-equivalence rev4-scan-shift rev4-reset-xcheck rev4-reset-xcheck-netlist rev4-clock-report rev4-vt-share \
 	rev4-track-table rev4-check-floorplan rev4-hold-buffers rev4-spares rev4-layers rev4-tie-cell-drc rev4-picture \
-	rev4-hold-reversed rev4-hold-faults
+	rev4-hold-reversed rev4-hold-faults rev4-net-wires
 
 # revision 4's synthesized netlist against its RTL
 REV4_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REV4_SRC)/design.json 2>/dev/null)
@@ -241,3 +241,10 @@ rev4-hold-faults: $(REV4_PATCH)/spare_patch.tcl
 		|| { cat $(REV4_DIR)/checks/hold_fault.txt; echo "rev4-hold-faults: stopped for another reason"; exit 1; }
 	@cat $(REV4_DIR)/checks/hold_fault.txt
 	@echo "rev4-hold-faults: the mapping stops on a hop short of hold with no delay cell in reach"
+
+# wire by layer of the nets routed again, against the compact's, for the record
+rev4-net-wires: $(REV4_FINAL).def flow/net_wires.py
+	@mkdir -p $(REV4_DIR)/checks
+	python3 flow/net_wires.py --start $(REV4_START).def --final $< --nets $(REV4_FINAL)_nets.txt \
+		> $(REV4_DIR)/checks/net_wires.txt || { cat $(REV4_DIR)/checks/net_wires.txt; exit 1; }
+	@cat $(REV4_DIR)/checks/net_wires.txt
