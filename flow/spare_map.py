@@ -190,24 +190,25 @@ class HoldStep:
                     readers[key].append((name, pin))
         return driver, readers
 
-    def sources(self, key, delay, found, driver, depth=0):
-        """Launch points of a net, with the fastest delay of the spare gates between."""
+    def sources(self, key, delay, found, driver, depth=0, entry=None):
+        """Launch points of a net, with the fastest delay of the spare gates between and the pin
+        where the launch's data enter the patch."""
         if depth > 32:
             return
         if key in driver:
             name, pin = driver[key]
             master, pins = self.cells[name]
             if name.startswith("register:"):
-                found.append((("patch", name), delay))
+                found.append((("patch", name), delay, entry))
                 return
             for in_pin, in_key in pins.items():
                 if self.timing[master].directions.get(in_pin) == "input":
                     self.sources(in_key, delay + spare_hold.fastest(self.timing[master], pin, in_pin), found,
-                                 driver, depth + 1)
+                                 driver, depth + 1, (name, in_pin))
         elif key[0] == "layout":
             if key[1] not in self.data:
                 sys.exit(f"spare_map: no data arrival for layout net {key[1]}")
-            found.append((("net", key[1]), delay))
+            found.append((("net", key[1]), delay, entry))
 
     def captures(self, key, delay, found, readers, depth=0):
         """Capture points that a net reaches through the spare gates."""
@@ -236,7 +237,7 @@ class HoldStep:
         self.sources(pins["D"], 0.0, launch, driver)
         self.captures(pins["QN"], 0.0, capture, readers)
         registers = {point[1] for point, delay in capture if point[0] == "register"}
-        for point, delay in launch:
+        for point, delay, entry in launch:
             if point[0] == "net":
                 registers |= {comp for kind, comp in self.layout.launchers(point[1]) if kind == "register"}
         return sorted(registers)
@@ -290,12 +291,13 @@ class HoldStep:
             found = []
             self.sources(key, 0.0, found, driver)
             best = {}
-            for launch, delay in found:
-                if launch not in best or delay < best[launch]:
-                    best[launch] = delay
+            for launch, delay, entry in found:
+                entry = entry or where
+                if (launch, entry) not in best or delay < best[(launch, entry)]:
+                    best[(launch, entry)] = delay
             capture_comp, capture_master, capture_arrival = self.point(capture, chosen)
             hold_time = self.timing[capture_master].hold.get("D", 0.0)
-            for launch, delay in sorted(best.items()):
+            for (launch, entry), delay in sorted(best.items()):
                 if launch[0] == "net":
                     clock = self.clock_of.get(capture_comp)
                     if clock not in self.data[launch[1]]:
@@ -311,44 +313,58 @@ class HoldStep:
                 slack = (launch_arrival + (clock_to_q + delay) * self.args.early_derate - capture_arrival - hold_time
                          - self.args.hold_uncertainty)
                 result.append((slack, launch_comp, capture_comp, launch_arrival, capture_arrival, clock_to_q + delay,
-                               hold_time, key, where))
+                               hold_time, entry))
         return result
 
+    def entry_place(self, entry, chosen, place):
+        name, pin = entry
+        if name in chosen:
+            return place[chosen[name]]
+        return place[escaped(name)]
+
     def repair(self, chosen, free, place):
+        """A delay cell on the pin where a short hop's data enter the patch, so that it delays
+        that hop's branch alone and not the other paths into the capture register."""
         margin = self.args.hold_margin
         hops = self.hops(chosen)
         self.report.append(f"hold step: {len(hops)} new hops, margin {margin:g} ps, estimates at FF with "
                            f"{self.args.hold_uncertainty:g} ps of uncertainty and the patch's delays derated by "
                            f"{self.args.early_derate:g}")
         short = {}
-        for slack, launch, capture, arrival_l, arrival_c, path, hold_time, key, where in sorted(hops):
+        for slack, launch, capture, arrival_l, arrival_c, path, hold_time, entry in sorted(hops):
             self.report.append(f"  {launch} -> {capture}: launch {arrival_l:.1f} ps, capture {arrival_c:.1f} ps, "
-                               f"data {path:.1f} ps, hold {hold_time:.1f} ps, slack {slack:.1f} ps")
-            if slack < margin and (key, where) not in short:
-                short[(key, where)] = (slack, launch, capture)
+                               f"data {path:.1f} ps, hold {hold_time:.1f} ps, slack {slack:.1f} ps, "
+                               f"entering at {entry[0].split(':', 1)[-1]}/{entry[1]}")
+            if slack < margin and entry not in short:
+                short[entry] = (slack, launch, capture)
         pool = free.get(self.DELAY, [])
-        delay = spare_hold.fastest(self.timing[self.DELAY], "Y", "A")
-        for (key, where), (slack, launch, capture) in sorted(short.items(), key=lambda item: item[1]):
-            x, y = place[capture]
+        delay = spare_hold.fastest(self.timing[self.DELAY], "Y", "A") * self.args.early_derate
+        for entry, (slack, launch, capture) in sorted(short.items(), key=lambda item: item[1]):
+            x, y = self.entry_place(entry, chosen, place)
             near = [s for s in pool if math.hypot(place[s][0] - x, place[s][1] - y) <= self.args.reach]
             if not near:
                 sys.exit(f"spare_map: hop {launch} -> {capture} has {slack:.1f} ps of hold at FF, under {margin:g} ps, "
                          f"and no free delay cell lies within {self.args.reach:g} um of {capture}")
-            spare = min(near, key=lambda s: (math.hypot(place[s][0] - x, place[s][1] - y), s))
             if slack + delay < margin:
                 sys.exit(f"spare_map: hop {launch} -> {capture} has {slack:.1f} ps of hold at FF, and "
                          f"{slack + delay:.1f} ps with a delay cell, under {margin:g} ps")
+            spare = min(near, key=lambda s: (math.hypot(place[s][0] - x, place[s][1] - y), s))
             pool.remove(spare)
-            held = ("new", f"{key[1]}_hold")
-            name = f"hold:{where[0]}"
-            self.cells[name] = (self.DELAY, {"A": key, "Y": held})
-            chosen[name] = spare
-            if where[0].startswith("register:"):
-                self.cells[where[0]][1][where[1]] = held
+            name, pin = entry
+            if name in self.cells:
+                key = self.cells[name][1][pin]
             else:
-                self.rewired[where] = held
-            self.report.append(f"  delay cell {spare} on the data pin of {capture}: {slack:.1f} ps becomes about "
-                               f"{slack + delay:.1f} ps, {math.hypot(place[spare][0] - x, place[spare][1] - y):.1f} um away")
+                key = self.rewired.get(entry, next(k for r, p, k in self.mended if (r, p) == entry))
+            held = ("new", f"hold_{spare}")
+            self.cells[f"hold:{spare}"] = (self.DELAY, {"A": key, "Y": held})
+            chosen[f"hold:{spare}"] = spare
+            if name in self.cells:
+                self.cells[name][1][pin] = held
+            else:
+                self.rewired[entry] = held
+            self.report.append(f"  delay cell {spare} at {name.split(':', 1)[-1]}/{pin} for {launch} -> {capture}: "
+                               f"{slack:.1f} ps becomes about {slack + delay:.1f} ps, "
+                               f"{math.hypot(place[spare][0] - x, place[spare][1] - y):.1f} um away")
         if not short:
             self.report.append(f"  every new hop keeps {margin:g} ps: no delay cell")
 
