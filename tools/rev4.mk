@@ -222,12 +222,12 @@ rev4-picture: rev4-layout
 		--mark $$(grep -o 'spare_c[0-9]*_[a-z0-9]*_[0-9]*' $(REV4_PATCH)/spare_patch.tcl | sort -u) spare_id_0 spare_id_1 spare_id_2
 
 # The hold step on a mapping with the flop choice reversed (the spare flop farthest in arrival from
-# its partners) and a 20 ps margin, laid out and timed in a folder of its own.
+# its partners) and a 10 ps margin, laid out and timed in a folder of its own.
 REV4_REVERSED = $(REV4_DIR)/reversed
 
 rev4-hold-reversed:
 	$(MAKE) --no-print-directory REV4_PATCH=$(REV4_REVERSED)/patch REV4_LAYOUT=$(REV4_REVERSED)/layout \
-		REV4_HOLD_OPTIONS="$(REV4_HOLD_OPTIONS) --reverse-flops --hold-margin 20" $(REV4_REVERSED)/layout/$(REV4_STAGE)_func_pins.txt \
+		REV4_HOLD_OPTIONS="$(REV4_HOLD_OPTIONS) --reverse-flops --hold-margin 10" $(REV4_REVERSED)/layout/$(REV4_STAGE)_func_pins.txt \
 		$(REV4_REVERSED)/layout/$(REV4_STAGE)_shift_pins.txt
 
 # With no delay cell in reach, a hop short of the margin must stop the mapping with its figure.
