@@ -45,8 +45,12 @@ REV4_HOLD_OPTIONS = --driver-points --fixed-weight 4 --arrivals $(REV4_ARRIVALS)
 
 $(REV4_ARRIVALS): $(COMPACT_LAYOUT)/7_eco_clocks.txt ;
 
-$(COMPACT_LAYOUT)/7_eco_clocks.txt:
+# The compact's own make builds its clock report by the layout's pattern rule, so this rule stands
+# only in makes of other layouts, which would otherwise call that make again without end.
+ifneq ($(LAYOUT_DIR),$(COMPACT_LAYOUT))
+$(COMPACT_LAYOUT)/7_eco_clocks.txt: $(COMPACT_FINAL).def
 	$(COMPACT_MAKE) $@
+endif
 
 $(REV4_PATCH)/inputs: $(REV4_START).v $(REV4_START).def $(REV4_SYNTH)/tcb.v $(REV4_ARRIVALS) flow/eco_patch.py flow/spare_map.py \
 		flow/spare_hold.py flow/eco_arrivals.tcl tools/rev4.mk tools/spare_synth.tcl layout-force
