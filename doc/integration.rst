@@ -140,6 +140,26 @@ views of release 1.5 are those of its release run, run 31 of the run
 records, from a clean checkout of commit 4a2a06f, for all seven layouts;
 those of the six earlier layouts are unchanged.
 
+Release 1.6 adds revision 4 (``make rev4-handoff``, ``build/rev4``), a
+metal-only change of the compact's routed database: ``STATUS`` bit 4,
+``refused``, and ``ID`` revision 4 (*Interface*, section Revision 4). It
+uses seven of the compact's spares and the opposite ties of revision bits 0
+to 2, and adds, removes, moves and resizes no cell. Its GDS differs from the
+compact's on M1 to M4 and V1 to V3 only, so a chip team that has taped out
+the compact makes revision 4 with those seven masks and keeps every base
+layer, V0, M5 to M7 and V4 to V6 (run 32). Its die, outline, pins, pin order,
+abstract and port timing are the compact's; its views time the ports
+against 833 ps. The views of release 1.6 are those of its release run, run
+33 of the run records, from a clean checkout of commit 1a59070, for all
+eight layouts; those of the seven earlier layouts are unchanged.
+
+Software on a chip whose interconnect drops ``apb_pslverr`` sees a refused
+``COMMAND`` write or an access to an undefined address only through
+``refused``. The bit stays set until the next command starts or the APB
+reset, so software reads ``STATUS`` after a ``COMMAND`` write, and a set
+``refused`` with ``busy`` clear says that the write started nothing. Bits 3:0
+keep their meaning, and revisions 1 to 3 read zero in bit 4.
+
 Which layout to take, for each bin:
 
 .. list-table::
@@ -148,6 +168,11 @@ Which layout to take, for each bin:
    * - Bin and function
      - Layout
      - Views
+   * - 1.2 GHz, drop-red and yellow-pass bits and the refused bit,
+       smallest die
+     - revision 4 (release 1.6), a metal change of the compact derivative,
+       43,834 um2
+     - ``build/rev4/handoff``
    * - 1.2 GHz, drop-red and yellow-pass bits, smallest die, new
        floorplan at the chip level
      - the compact derivative (release 1.5), 43,834 um2
@@ -176,8 +201,8 @@ The grade also meets the 1.06 GHz constraints, with +119.8 ps of setup at
 SS (run 23), so a chip may run it at either clock, but its views are written
 at 833 ps.
 ``ID`` reads 2 in every revision 2 layout, the grade's and the spare-cell
-base's included, and 3 in revision 3 and the compact; the bin is the clock
-that the chip supplies.
+base's included, 3 in revision 3 and the compact, and 4 in revision 4; the
+bin is the clock that the chip supplies.
 
 The layout blocks M7 over the middle third so that the router keeps out of
 the reserved band. The abstract is written without that blockage, because the

@@ -1,10 +1,12 @@
 Release notes
 =============
 
-The slice is released as layouts of three revisions of one design. Revision
+The slice is released as layouts of four revisions of one design. Revision
 1 is the function of release 1.0. Revision 2 adds the profile's drop-red bit
 and reads 2 in ``ID`` bits 7:0. Revision 3 adds the yellow-pass bit and
-reads 3, and comes both as a metal-only change and as a compact layout. Every release keeps the layouts of the
+reads 3, and comes both as a metal-only change and as a compact layout.
+Revision 4 adds the refused bit of ``STATUS`` and reads 4, as a metal-only
+change of the compact. Every release keeps the layouts of the
 releases before it, and its release run builds all of them from a clean
 checkout with ``make signoff RELEASE=1 THREADS=8``, each earlier routed DEF
 again byte for byte. Each figure below names the run of the run records that
@@ -18,6 +20,10 @@ power, and are estimates.
      - Adds
      - Release run
      - Commit
+   * - 1.6
+     - revision 4, the refused bit, as a metal-only change of the compact
+     - run 33
+     - 1a59070
    * - 1.5
      - the compact derivative: revision 3 at 833 ps in 43,834 um2, as a
        new spare-cell base
@@ -49,6 +55,45 @@ power, and are estimates.
      - revision 1
      - run 15
      - 598a7d5
+
+Release 1.6
+-----------
+
+Release 1.6 holds eight layouts, all built and judged by one ``make
+signoff``: the seven of release 1.5, each rebuilt to the same routed DEF,
+and revision 4 (``build/rev4``, runs 32 and 33), whose layouts' checks now
+run in two streams side by side.
+
+Revision 4 adds ``refused``, bit 4 of ``STATUS``, set at the end of every
+access that ends with ``apb_pslverr`` and cleared when a command starts or
+by the APB reset, so that software behind an interconnect that drops
+``apb_pslverr`` sees a refused ``COMMAND`` write or an undefined address.
+``ID`` reads 4. It is made on the compact's routed database in metal and
+vias: one ``pclk`` spare flop of cluster 19, six spare gates, and the
+opposite ties of revision bits 0 to 2. The ``prdata[4]`` read register is
+mended by a gate at its pin. Only the 22 changed nets are routed again, on
+M2 to M4, so the change costs the masks of M1 to M4 and V1 to V3.
+
+The metal-only stage now picks a spare flop by its clock arrival at FF
+against the registers that it exchanges data with, estimates the hold of
+every new hop, and puts a cluster's delay cell on the pin where a hop short
+of 3.2 ps enters the patch (*Design review*, row H2, closed). Revision 4
+needs none, since its four ``pclk`` spare flops lie within 5.3 ps of their
+partners; a mapping with the flop farthest in arrival and a 10 ps margin
+takes two delay cells and meets its hold (run 32). After routing, the stage
+reads setup and hold through every pin of the changed nets and over the
+whole design at SS, TT and FF in both modes.
+
+Revision 4 signs off with the compact's figures: 37.2 ps of setup at SS,
+80.6 ps in shift mode, 9.2 ps of hold at FF and 1.21% of IR drop. The
+*Specification*, section Revision 4, metal-only, gives the plan, and the
+*Design review* rows K1 to K5 its review.
+
+.. image:: layout_rev4.png
+   :width: 480
+
+Revision 4, with the spare cells and ties that it uses marked (``make
+rev4-picture``).
 
 Release 1.5
 -----------

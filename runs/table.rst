@@ -364,3 +364,25 @@ area without fill.
      - 16,525, 16,549, 15,645, 15,774, 16,044, 16,044, 16,125
      - 2,601, 2,605, 2,533, 2,562, 2,576, 2,576, 2,580
      - ``31_release_1_5.rst``
+   * - 32
+     - d7ed54c to a8ae74e
+     - revision 4 (``STATUS`` bit 4, refused) in metal only on the compact: 1 spare flop on ``pclk``, 6 spare gates, 3 tie swaps, 22 nets routed below M5, delay-cell hold step; SIGNOFF PASS with frozen
+     - +37.2 (sign-off); shift +80.6
+     - 0
+     - +9.2 (sign-off, FF)
+     - 0
+     - 0
+     - 15,737 and 388 spares, 7 in use
+     - 2,580
+     - ``32_rev4_metal_eco.rst``
+   * - 33
+     - 1a59070
+     - release 1.6 from a clean checkout: all eight layouts, ``make signoff RELEASE=1``; all eight signed off, 111 of 111 project checks
+     - +58.4, +58.5, +37.8, +24.4, +52.0, +52.2, +37.2, +37.2 (sign-off)
+     - 0
+     - +3.2, +3.4, +5.5, +5.3, +7.8, +7.6, +9.2, +9.2 (sign-off, FF)
+     - 0
+     - 0
+     - 16,525, 16,549, 15,645, 15,774, 16,044, 16,044, 16,125, 16,125
+     - 2,601, 2,605, 2,533, 2,562, 2,576, 2,576, 2,580, 2,580
+     - ``33_release_1_6.rst``
