@@ -15,8 +15,7 @@ A first release run, from a clean checkout of a8ae74e at 05:50, was stopped
 after 60 minutes: once the compact was built, the make of revision 4's
 patch asked the compact's make for its clock report, and the rule that did
 so stood in that make too, which called itself again and again. The rule
-now stands only outside the compact's own make (1a59070). The layouts that
-the first run had built were byte-identical to those below.
+now stands only outside the compact's own make (1a59070).
 
 Each routed DEF is identical, byte for byte, to the layout that earlier runs
 recorded:
