@@ -9,6 +9,7 @@ assign  gives each mapped gate and each new register the nearest free spare of i
 """
 import argparse
 import collections
+import itertools
 import json
 import math
 import re
@@ -323,8 +324,9 @@ class HoldStep:
         return place[escaped(name)]
 
     def repair(self, chosen, free, place):
-        """A delay cell on the pin where a short hop's data enter the patch, so that it delays
-        that hop's branch alone and not the other paths into the capture register."""
+        """Delay cells on the pin where a short hop's data enter the patch, so that they delay that
+        hop's branch alone and not the other paths into the capture register. A hop takes as many
+        cells as its estimate needs to keep the margin, chained from the nearest free ones in reach."""
         margin = self.args.hold_margin
         hops = self.hops(chosen)
         self.report.append(f"hold step: {len(hops)} new hops, margin {margin:g} ps, estimates at FF with "
@@ -339,32 +341,77 @@ class HoldStep:
                 short[entry] = (slack, launch, capture)
         pool = free.get(self.DELAY, [])
         delay = spare_hold.fastest(self.timing[self.DELAY], "Y", "A") * self.args.early_derate
+        # each short hop's need and the free cells in its reach, worst hop first
+        wants = []
         for entry, (slack, launch, capture) in sorted(short.items(), key=lambda item: item[1]):
             x, y = self.entry_place(entry, chosen, place)
-            near = [s for s in pool if math.hypot(place[s][0] - x, place[s][1] - y) <= self.args.reach]
+            far = {s: math.hypot(place[s][0] - x, place[s][1] - y) for s in pool}
+            near = sorted((s for s in pool if far[s] <= self.args.reach), key=lambda s: (far[s], s))
             if not near:
                 sys.exit(f"spare_map: hop {launch} -> {capture} has {slack:.1f} ps of hold at FF, under {margin:g} ps, "
                          f"and no free delay cell lies within {self.args.reach:g} um of {capture}")
-            if slack + delay < margin:
-                sys.exit(f"spare_map: hop {launch} -> {capture} has {slack:.1f} ps of hold at FF, and "
-                         f"{slack + delay:.1f} ps with a delay cell, under {margin:g} ps")
-            spare = min(near, key=lambda s: (math.hypot(place[s][0] - x, place[s][1] - y), s))
-            pool.remove(spare)
+            need = 1
+            while slack + need * delay < margin:
+                need += 1
+            if need > len(near):
+                sys.exit(f"spare_map: hop {launch} -> {capture} has {slack:.1f} ps of hold at FF, under {margin:g} ps; "
+                         f"it needs {need} delay cells of about {delay:.1f} ps, and the {len(near)} free within "
+                         f"{self.args.reach:g} um give {slack + len(near) * delay:.1f} ps")
+            wants.append((entry, slack, launch, capture, need, near, far))
+        # The hops share the clusters' cells: the first choice, worst hop first and nearest cells
+        # first, in which every hop gets the cells it needs.
+        steps = [0]
+
+        def choose(index, taken):
+            if index == len(wants):
+                return []
+            entry, slack, launch, capture, need, near, far = wants[index]
+            free_near = [s for s in near if s not in taken]
+            for cells in sorted(itertools.combinations(free_near, need),
+                                key=lambda c: (sum(far[s] for s in c), c)):
+                steps[0] += 1
+                if steps[0] > 100000:
+                    sys.exit("spare_map: the delay cells' choice took over 100,000 steps without an answer")
+                rest = choose(index + 1, taken | set(cells))
+                if rest is not None:
+                    return [cells] + rest
+            return None
+
+        picks = choose(0, frozenset())
+        if picks is None:
+            lines = [f"spare_map: the {len(wants)} short hops need {sum(w[4] for w in wants)} delay cells of about "
+                     f"{delay:.1f} ps together, and the "
+                     f"{len(set().union(*(w[5] for w in wants)))} free within {self.args.reach:g} um of their entries "
+                     f"cannot serve them all, under {margin:g} ps:"]
+            lines += [f"  hop {launch} -> {capture}: {slack:.1f} ps, needs {need}, {len(near)} in reach"
+                      for entry, slack, launch, capture, need, near, far in wants]
+            sys.exit("\n".join(lines))
+        for (entry, slack, launch, capture, need, near, far), cells in zip(wants, picks):
+            # the farthest of the chain takes the hop's net, the nearest drives the entry pin
+            chain = sorted(cells, key=lambda s: (-far[s], s))
             name, pin = entry
             if name in self.cells:
                 key = self.cells[name][1][pin]
             else:
                 key = self.rewired.get(entry, next(k for r, p, k in self.mended if (r, p) == entry))
-            held = ("new", f"hold_{spare}")
-            self.cells[f"hold:{spare}"] = (self.DELAY, {"A": key, "Y": held})
-            chosen[f"hold:{spare}"] = spare
+            for spare in chain:
+                pool.remove(spare)
+                held = ("new", f"hold_{spare}")
+                self.cells[f"hold:{spare}"] = (self.DELAY, {"A": key, "Y": held})
+                chosen[f"hold:{spare}"] = spare
+                key = held
             if name in self.cells:
-                self.cells[name][1][pin] = held
+                self.cells[name][1][pin] = key
             else:
-                self.rewired[entry] = held
-            self.report.append(f"  delay cell {spare} at {name.split(':', 1)[-1]}/{pin} for {launch} -> {capture}: "
-                               f"{slack:.1f} ps becomes about {slack + delay:.1f} ps, "
-                               f"{math.hypot(place[spare][0] - x, place[spare][1] - y):.1f} um away")
+                self.rewired[entry] = key
+            if need == 1:
+                self.report.append(f"  delay cell {chain[0]} at {name.split(':', 1)[-1]}/{pin} for {launch} -> {capture}: "
+                                   f"{slack:.1f} ps becomes about {slack + delay:.1f} ps, "
+                                   f"{far[chain[0]]:.1f} um away")
+            else:
+                self.report.append(f"  {need} delay cells {' -> '.join(chain)} at {name.split(':', 1)[-1]}/{pin} for "
+                                   f"{launch} -> {capture}: {slack:.1f} ps becomes about {slack + need * delay:.1f} ps, "
+                                   f"{', '.join(f'{far[s]:.1f}' for s in chain)} um away")
         if not short:
             self.report.append(f"  every new hop keeps {margin:g} ps: no delay cell")
 

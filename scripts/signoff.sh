@@ -187,6 +187,7 @@ check rev4-spares make rev4-spares THREADS="$threads"
 check rev4-layers make rev4-layers THREADS="$threads"
 check rev4-tie-cells make rev4-tie-cell-drc THREADS="$threads"
 check rev4-hold-reversed make rev4-hold-reversed THREADS="$threads"
+check rev4-hold-h2case make rev4-hold-h2case THREADS="$threads"
 check rev4-hold-fail make rev4-hold-faults THREADS="$threads"
 }
 
