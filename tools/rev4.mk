@@ -160,7 +160,7 @@ rev4-views: rev4-handoff
 
 .PHONY: rev4-equivalence rev4-scan-shift rev4-reset-xcheck rev4-reset-xcheck-netlist rev4-clock-report rev4-vt-share \
 	rev4-track-table rev4-check-floorplan rev4-hold-buffers rev4-spares rev4-layers rev4-tie-cell-drc rev4-picture \
-	rev4-hold-reversed rev4-hold-faults rev4-net-wires
+	rev4-hold-reversed rev4-hold-h2case rev4-hold-faults rev4-net-wires
 
 # revision 4's synthesized netlist against its RTL
 REV4_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REV4_SRC)/design.json 2>/dev/null)
@@ -225,16 +225,43 @@ rev4-picture: rev4-layout
 	python3 flow/picture_marks.py --png $(REV4_FINAL).png --def $(REV4_FINAL).def --out doc/layout_rev4.png \
 		--mark $$(grep -o 'spare_c[0-9]*_[a-z0-9]*_[0-9]*' $(REV4_PATCH)/spare_patch.tcl | sort -u) spare_id_0 spare_id_1 spare_id_2
 
-# The hold step on a mapping with the flop choice reversed (the spare flop farthest in arrival from
-# its partners) and a 10 ps margin, laid out and timed in a folder of its own.
-REV4_REVERSED = $(REV4_DIR)/reversed
+# The hold step on the mapping with the flop choice reversed (the spare flop farthest in arrival from
+# its partners) and a 20 ps margin, in the stage's 50 um reach. Its four short hops need six delay
+# cells, and five lie within 50 um of their entries, so the mapping must stop with their figures.
+rev4-hold-reversed: $(REV4_PATCH)/spare_patch.tcl
+	@mkdir -p $(REV4_DIR)/checks
+	@if python3 flow/spare_map.py assign --patch $(REV4_PATCH)/patch.json --mapped $(REV4_PATCH)/cone_mapped.v \
+		--new $(REV4_SYNTH)/tcb.v --def $(REV4_START).def --prefix eco_status_refused $(REV4_HOLD_OPTIONS) --reverse-flops \
+		--hold-margin 20 --tcl $(REV4_DIR)/checks/hold_reversed.tcl --report $(REV4_DIR)/checks/hold_reversed_report.txt \
+		> $(REV4_DIR)/checks/hold_reversed.txt 2>&1; then \
+		echo "rev4-hold-reversed: the reversed mapping at 20 ps was served; the README and the review say it stops"; exit 1; fi
+	@grep -q "^spare_map: the 4 short hops need 6 delay cells of about [0-9.]* ps together, and the 5 free within 50 um of their entries cannot serve them all, under 20 ps:" \
+		$(REV4_DIR)/checks/hold_reversed.txt \
+		|| { cat $(REV4_DIR)/checks/hold_reversed.txt; echo "rev4-hold-reversed: stopped for another reason"; exit 1; }
+	@cat $(REV4_DIR)/checks/hold_reversed.txt
+	@echo "rev4-hold-reversed: the reversed mapping at 20 ps stops with its figures: six delay cells needed, five in reach"
 
-rev4-hold-reversed:
-	$(MAKE) --no-print-directory REV4_PATCH=$(REV4_REVERSED)/patch REV4_LAYOUT=$(REV4_REVERSED)/layout \
-		REV4_HOLD_OPTIONS="$(REV4_HOLD_OPTIONS) --reverse-flops --hold-margin 10" $(REV4_REVERSED)/layout/$(REV4_STAGE)_func_pins.txt \
-		$(REV4_REVERSED)/layout/$(REV4_STAGE)_shift_pins.txt
+# Design review row H2's case: the reversed mapping with a 22 ps margin, so that its worst hop is
+# 17.1 ps short, as the row's hop is of 3.2 ps, and a 70 um reach, in which its four short hops find
+# the six delay cells that they need. Laid out and timed in a folder of its own; the chains must
+# keep 3.2 ps of hold at FF after routing.
+REV4_H2CASE = $(REV4_DIR)/h2case
 
-# With no delay cell in reach, a hop short of the margin must stop the mapping with its figure.
+rev4-hold-h2case:
+	$(MAKE) --no-print-directory REV4_PATCH=$(REV4_H2CASE)/patch REV4_LAYOUT=$(REV4_H2CASE)/layout \
+		REV4_HOLD_OPTIONS="$(REV4_HOLD_OPTIONS) --reverse-flops --hold-margin 22 --reach 70" \
+		$(REV4_H2CASE)/layout/$(REV4_STAGE)_func_pins.txt $(REV4_H2CASE)/layout/$(REV4_STAGE)_shift_pins.txt
+	@grep "delay cell" $(REV4_H2CASE)/patch/spare_report.txt
+	@grep -q "delay cells .* for spare_c[0-9]*_dff_[0-9] -> .*: .* ps becomes" $(REV4_H2CASE)/patch/spare_report.txt \
+		|| { echo "rev4-hold-h2case: no hop took a chain of delay cells"; exit 1; }
+	@awk '$$2 == "FF" && $$3 == "hold" && $$5 < 3.2 { print "rev4-hold-h2case: hold under 3.2 ps:", $$0; bad = 1 } \
+		END { exit bad }' $(REV4_H2CASE)/layout/$(REV4_STAGE)_func_pins.txt $(REV4_H2CASE)/layout/$(REV4_STAGE)_shift_pins.txt
+	@grep -h "worst hold" $(REV4_H2CASE)/layout/$(REV4_STAGE)_func_pins.log $(REV4_H2CASE)/layout/$(REV4_STAGE)_shift_pins.log \
+		| grep "FF"
+	@echo "rev4-hold-h2case: every changed pin keeps 3.2 ps of hold at FF after routing"
+
+# A hop short of the margin must stop the mapping with its figure when no delay cell lies in reach,
+# and when the cells in reach cannot give the delay it needs.
 rev4-hold-faults: $(REV4_PATCH)/spare_patch.tcl
 	@mkdir -p $(REV4_DIR)/checks
 	@if python3 flow/spare_map.py assign --patch $(REV4_PATCH)/patch.json --mapped $(REV4_PATCH)/cone_mapped.v \
@@ -244,7 +271,16 @@ rev4-hold-faults: $(REV4_PATCH)/spare_patch.tcl
 	@grep -q "ps of hold at FF, under 20 ps, and no free delay cell lies within 0 um" $(REV4_DIR)/checks/hold_fault.txt \
 		|| { cat $(REV4_DIR)/checks/hold_fault.txt; echo "rev4-hold-faults: stopped for another reason"; exit 1; }
 	@cat $(REV4_DIR)/checks/hold_fault.txt
-	@echo "rev4-hold-faults: the mapping stops on a hop short of hold with no delay cell in reach"
+	@if python3 flow/spare_map.py assign --patch $(REV4_PATCH)/patch.json --mapped $(REV4_PATCH)/cone_mapped.v \
+		--new $(REV4_SYNTH)/tcb.v --def $(REV4_START).def --prefix eco_status_refused $(REV4_HOLD_OPTIONS) --hold-margin 100 \
+		--tcl $(REV4_DIR)/checks/hold_chain_fault.tcl --report $(REV4_DIR)/checks/hold_chain_fault_report.txt \
+		> $(REV4_DIR)/checks/hold_chain_fault.txt 2>&1; then \
+		echo "rev4-hold-faults: a hop was mapped short of a 100 ps margin"; exit 1; fi
+	@grep -q "ps of hold at FF, under 100 ps; it needs [0-9]* delay cells of about [0-9.]* ps, and the [0-9]* free within 50 um give" \
+		$(REV4_DIR)/checks/hold_chain_fault.txt \
+		|| { cat $(REV4_DIR)/checks/hold_chain_fault.txt; echo "rev4-hold-faults: stopped for another reason"; exit 1; }
+	@cat $(REV4_DIR)/checks/hold_chain_fault.txt
+	@echo "rev4-hold-faults: the mapping stops on a hop short of hold with no delay cell in reach, and with too few"
 
 # wire by layer of the nets routed again, against the compact's, for the record
 rev4-net-wires: $(REV4_FINAL).def flow/net_wires.py
