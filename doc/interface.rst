@@ -121,7 +121,9 @@ Ports
 
 A transfer on a valid/ready pair happens at a rising edge of ``clk`` at which
 both are high. The data of a pair counts only at a transfer: while the valid
-signal is low it carries no meaning and may change. The ready and valid outputs are low during the reset of their
+signal is low it carries no meaning and may change. Once ``verdict_valid`` is
+high, it stays high and ``verdict_data`` stays unchanged until the transfer,
+unless ``rst_n`` falls. The ready and valid outputs are low during the reset of their
 domain, from the moment the reset pin falls.
 
 Descriptor
@@ -219,8 +221,8 @@ hold:
 
 An accepted descriptor takes one of 16 verdict FIFO entries until its
 verdict is handed over, so at most 16 accepted descriptors are ever waiting
-for their verdicts. A freed entry counts again for ``desc_ready`` two cycles
-after the handover edge at the latest. Verdicts leave in the order in which their descriptors were accepted. Once
+for their verdicts. A verdict handed over at the edge that ends cycle *h*
+frees its entry for ``desc_ready`` from cycle *h* + 3 at the latest. Verdicts leave in the order in which their descriptors were accepted. Once
 accepted, a descriptor never stalls inside the slice; only a full FIFO holds
 back the input.
 
@@ -628,7 +630,11 @@ so a transfer that starts within three ``pclk`` edges of the release of
        command starts
    * - 3
      - ``core_reset``
-     - the core is in reset, as seen in the ``pclk`` domain
+     - the core is in reset, as seen in the ``pclk`` domain: set at most
+       three ``pclk`` edges after ``rst_n`` falls and clear at most three
+       ``pclk`` edges after the core leaves reset. After an APB reset it
+       reads set until two ``pclk`` cycles after ``apb_pready`` can first be
+       high
    * - 4
      - ``refused``
      - revision 4: an access has ended with ``apb_pslverr`` since the last
@@ -680,8 +686,8 @@ Its outcome where it meets another event:
    * - a core reset while ``refused`` is set
      - ``refused`` stays set through the core reset and after it;
        ``core_reset`` is set as usual, and a command that was busy ends with
-       ``error``. A ``COMMAND`` write during the core reset is refused and
-       leaves ``refused`` set
+       ``error``. A ``COMMAND`` write once ``core_reset`` is set is refused
+       and leaves ``refused`` set
    * - a ``COMMAND`` write that starts a command after a refused access
      - the starting write clears ``refused`` at its end, when ``busy`` is
        set: ``STATUS`` reads ``0x01`` while the command is busy
@@ -758,8 +764,9 @@ the low bits of ``READ0`` to ``READ7``, with zeros above it. A write leaves
 
 A write to ``COMMAND`` is refused with ``apb_pslverr`` and starts nothing
 when ``busy`` is set, when ``core_reset`` is set, when the core side has not
-yet returned to idle after an earlier command (for example after an APB
-reset), when the operation is 3, when read and clear names a table other
+yet returned to idle after an earlier command (after an APB reset; after a
+command that ends normally the core side is idle before a ``STATUS`` read
+can show ``busy`` clear), when the operation is 3, when read and clear names a table other
 than the counter, or when the template's high table is named and
 ``RULES_PER_TEMPLATE`` is 4 or less. A refused write changes no register,
 ``COMMAND`` included, except that in revision 4 it sets ``refused`` in
@@ -853,18 +860,24 @@ will use first. Table contents after a reset are whatever the memories held,
 and after power-up unknown. Meter words should be written with the
 replace-tokens bit set.
 
-During a core reset, ``core_reset`` in ``STATUS`` is set, and ``COMMAND``
-writes are refused. After an APB reset ``core_reset`` reads as set until the
-``pclk`` synchronizer has seen the core running, which takes two ``pclk``
-cycles, so a ``COMMAND`` write in those cycles is refused. A command that is busy when the core reset is seen ends
+During a core reset ``core_reset`` in ``STATUS`` is set, and ``COMMAND``
+writes are refused once it is. A ``COMMAND`` write that ends earlier in the
+reset starts a command that ends with ``error``. After an APB reset
+``core_reset`` reads as set for the time that the ``STATUS`` bits table
+gives, so a ``COMMAND`` write in that time is refused. A command that is busy when the core reset is seen ends
 with ``error``, and it may or may not have taken effect. After a core reset
 the core takes a new request only once it has seen the request low.
 
-During an APB reset the core keeps forwarding traffic. A command that the
-core has taken finishes there, and its result is dropped. After the APB
-reset, ``COMMAND`` writes are refused until the core side has returned to
-idle, which it does a few cycles after the command has finished in the core,
-at most 4,096 slots after the command was taken.
+During an APB reset the core keeps forwarding traffic. A ``COMMAND`` write
+that ``presetn`` cuts short starts nothing. A command whose ``COMMAND`` write
+has ended runs in the core even when ``presetn`` falls before the core takes
+it, and its result is dropped. After the APB reset, ``COMMAND`` writes are
+refused until the core side has returned to idle, at most three ``pclk``
+cycles after the command has finished in the core, and at most 4,106 slots
+and three ``pclk`` cycles after the interrupted command's ``COMMAND`` write.
+The worst case is a meter or counter command under full traffic that has
+just missed slot 2,047 modulo 4,096 (*Specification*, Clocks, resets and
+modes).
 
 The 50 ns minimum of ``rst_n`` covers: the ``pclk`` synchronizer that shows
 ``core_reset`` (up to three ``pclk`` edges), the APB side dropping its

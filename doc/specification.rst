@@ -97,7 +97,11 @@ The clocks are asynchronous. Exactly three signals cross: the request from
 ``pclk`` to ``clk``, and the acknowledge and the busy level back, each
 through a two-flop synchronizer. The staged command crosses as qualified
 data: the core copies it under an enable that follows from the synchronized
-request, and the APB side copies the read holding register under an enable
+request. The next APB write can change the staged command three ``pclk``
+edges after the request rises at the earliest; the core, idle whenever the
+request rises, copies it within four ``clk`` edges of the rise, so the
+crossing holds while four ``clk`` periods are well under three ``pclk``
+periods. The APB side copies the read holding register under an enable
 that follows from the synchronized acknowledge. The core's reset level also
 crosses into ``pclk`` through a synchronizer, which reads "core in reset"
 after an APB reset until it has seen otherwise.
@@ -119,6 +123,20 @@ edges, which gives 4 x 10 ns + 3 x 0.943 ns, rounded up to 50 ns. The core
 also ignores a request that it has not seen low since its reset, which
 covers a reset that is still too short. For ``presetn``: three ``pclk``
 edges clear the APB side.
+
+After an APB reset, ``COMMAND`` writes are refused until the core side is
+idle again (*Interface*, Resets). The worst case is a meter or counter
+command under full traffic whose ``COMMAND`` write ended just too late for
+the reservation of slot 2,047 modulo 4,096. From the write's ``pclk`` edge
+the request reaches the core's slot assignment in at most five ``clk``
+cycles: the first ``clk`` edge, one more edge for a metastable first
+synchronizer stage, the second stage, the take, and the wait for the end of
+a second cycle. The command then waits 8,192 cycles for the next reserved slot,
+reaches the bucket stage five cycles after its issue, ends in the core
+twelve cycles after it, and the core's busy and acknowledge levels are low
+two cycles later. That is at most 8,211 ``clk`` cycles, 4,106 slots, after
+the write, and the ``pclk`` synchronizers of those levels add up to three
+``pclk`` cycles.
 
 .. list-table::
    :header-rows: 1

@@ -107,7 +107,7 @@ reason = "request, acknowledge and busy levels of the four-phase command handsha
 [[crossing]]
 scheme = "qualified"
 from = ["u_host.u_apb.staged_table", "u_host.u_apb.staged_op", "u_host.u_apb.staged_index", "u_host.u_apb.staged_replace_tokens", "u_host.u_apb.g_data[*].value"]
-reason = "the staged command stays unchanged while the request is high, and the core copies it under an enable from the request synchronizer"
+reason = "the next APB write can change the staged command three pclk edges after the request rises at the earliest; the core, idle whenever the request rises, copies it under an enable from the request synchronizer within four clk edges of the rise, so the crossing holds while four clk periods are well under three pclk periods"
 
 [[crossing]]
 scheme = "qualified"
