@@ -366,13 +366,23 @@ reference model run as ``test=case`` with the named case file.
      - high
      - ``spare_map.py`` reads the base's clock arrivals at FF, prefers flops
        whose leaves lie within 10 ps of the registers they exchange data
-       with, and puts a cluster's ``HB1xp67`` on every new hop whose
-       hold slack on those arrivals is under the grade's 3.2 ps. The
-       stage fails on a negative setup or hold slack at any corner.
-     - The stage reads setup and hold at every flop pin on a changed net and
-       stops on a miss; revision 3: worst hold +12.6 ps, worst setup
-       +319.7 ps (run 28). The delay-cell fix is not yet built.
-     - open
+       with, and puts on every new hop whose estimated hold slack is under
+       the grade's 3.2 ps a chain of the clusters' ``HB1xp67`` cells, as
+       many as the estimate needs (about 9.3 ps each at FF), on the pin
+       where the hop enters the patch. The short hops share the free cells
+       within the stage's 50 um reach, one to a cluster, and the mapping
+       stops with their figures when no choice of them serves every hop.
+       The stage fails on a negative setup or hold slack at any corner.
+     - ``make rev4-hold-h2case``: revision 4's patch with the flop choice
+       reversed and a 22 ps margin, whose worst hop is 17.1 ps short, takes
+       six cells in chains of two and one within 70 um and keeps 129.3 ps
+       of hold at FF at the flop and 80.3 ps at ``prdata[4]`` after
+       routing. ``make rev4-hold-reversed``: at a 20 ps margin in the 50 um
+       reach the same mapping needs six cells and finds five, and stops
+       with the figures. ``make rev4-hold-faults``: no cell in reach, and
+       a hop that needs 11 (run 34)
+     - closed: run 34; the cells in reach bound what one patch can mend,
+       as the README's open items say
    * - H3
      - The plan does not say whether a later revision starts from the base or
        from revision 3's database, and the scripts serve only the base. On
@@ -404,15 +414,19 @@ reference model run as ``test=case`` with the named case file.
        neighbouring wires around a patch and the tree's wires on M4 are not
        among the held layers.
      - medium
-     - ``spare_map.py`` stops when a patch register's clock in the new netlist
-       is not ``clk``. Two clusters near the APB engine hold one
-       ``pclk`` spare flop each, and a revision's RTL keeps every new
+     - ``spare_map.py`` stops on a patch register whose clock in the new
+       netlist no free spare flop has. Two clusters over the APB engine hold
+       two ``pclk`` spare flops each, and a revision's RTL keeps every new
        ``clk`` register on the free clock with an enable, as revision 3
        does. Revision 3 gets the clock report of the other layouts.
-     - ``spare_map.py`` stops on a patch register that is not on ``clk``;
-       ``make rev3-clock-report`` passes (run 28). No spare flop is on
-       ``pclk``.
-     - open (pclk spares)
+     - ``spare_map.py`` traces each spare flop's clock to its port and
+       stops on a patch register whose clock no free spare flop has
+       (``make compact-spare-clock-faults``, run 30); ``make
+       rev3-clock-report`` passes (run 28). The compact's two clusters over
+       the APB engine hold four ``pclk`` spare flops (run 30), and revision
+       4's register takes one of them (run 32). The base of release 1.4 has
+       none.
+     - closed: runs 30 and 32, on the compact
    * - H5
      - The six registers of bit 10 are ``DFFHQNx1`` spares outside the chains,
        as are the base's 36 spare flops, while the interface's Test mode

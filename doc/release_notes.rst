@@ -20,6 +20,11 @@ power, and are estimates.
      - Adds
      - Release run
      - Commit
+   * - 1.6.1
+     - the metal-only hold step with chains of delay cells, and the
+       interface's text of eight port and register cases; no layout changes
+     - run 34
+     - 397840a
    * - 1.6
      - revision 4, the refused bit, as a metal-only change of the compact
      - run 33
@@ -56,6 +61,36 @@ power, and are estimates.
      - run 15
      - 598a7d5
 
+Release 1.6.1
+-------------
+
+Release 1.6.1 changes the metal-only stage's hold step and the text of the
+*Interface*; the eight layouts and their hand-off views are release 1.6's.
+Its release run, run 34, rebuilt all eight routed DEFs byte for byte.
+
+The hold step now puts on each new hop that is short of its margin as many
+of the clusters' ``HB1xp67`` delay cells as its estimate needs, about 9.3
+ps each at FF, chained on the pin where the hop enters the patch. The short
+hops of one patch share the free cells within the stage's 50 um reach, one
+to a cluster, and the mapping stops with their figures when no choice of
+them serves every hop (*Design review*, row H2, closed in run 34).
+Revision 4's patch with the flop choice reversed and a 22 ps margin, whose
+worst hop is 17.1 ps short, takes six cells in chains of two and one within
+70 um and keeps 129.3 ps of hold at FF at the new flop after routing. At a
+20 ps margin in the 50 um reach the same mapping needs six cells and finds
+five, and stops. No released revision has a short hop, so none uses a
+delay cell.
+
+The *Interface* now states eight cases as the design behaves: when a freed
+FIFO entry counts again, an offered verdict under back-pressure, when
+``COMMAND`` is refused for a core side that is not idle, when
+``core_reset`` sets and clears, a ``COMMAND`` write in the first edges of a
+core reset, how long ``COMMAND`` is refused after an APB reset (at most
+4,106 slots and three ``pclk`` cycles after the interrupted write), and
+commands that meet the fall of ``presetn``. The *Specification* gives the
+bound that makes the staged command's crossing safe, and the sign-off
+configurations give it as the crossing's reason.
+
 Release 1.6
 -----------
 
@@ -77,10 +112,8 @@ M2 to M4, so the change costs the masks of M1 to M4 and V1 to V3.
 The metal-only stage now picks a spare flop by its clock arrival at FF
 against the registers that it exchanges data with, estimates the hold of
 every new hop, and puts a cluster's delay cell on the pin where a hop short
-of 3.2 ps enters the patch (*Design review*, row H2, closed). Revision 4
-needs none, since its four ``pclk`` spare flops lie within 5.3 ps of their
-partners; a mapping with the flop farthest in arrival and a 10 ps margin
-takes two delay cells and meets its hold (run 32). After routing, the stage
+of 3.2 ps enters the patch. Revision 4 needs none, since its four ``pclk``
+spare flops lie within 5.3 ps of their partners (run 32). After routing, the stage
 reads setup and hold through every pin of the changed nets and over the
 whole design at SS, TT and FF in both modes.
 
@@ -165,7 +198,8 @@ The base leaves 52.0 ps of setup at SS and 7.8 ps of hold at FF, against
 the grade's 24.4 and 5.3 ps, for the wire that a metal-only change adds.
 Revision 3 keeps 52.2 ps and 7.6 ps. The *Specification* gives the spare
 plan and revision 3, and the *Design review* rows H1 to H8 the findings of
-its review, of which H2, H3 and H4 stay open.
+its review. Of those, H4 is closed on the compact (releases 1.5 and 1.6),
+H2 in release 1.6.1, and H3 stays open.
 
 .. image:: layout_spare_base.png
    :width: 480

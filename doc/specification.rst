@@ -1154,8 +1154,11 @@ Each new register takes a spare flop of its clock whose leaf lies within
 them to the nets that it reads and drives. The mapping then estimates the
 hold slack of each new hop at FF from the compact's clock arrivals, the
 earliest data arrival at each layout net that the patch reads, and each
-spare gate's fastest delay in the library, and puts a cluster's
-``HB1xp67`` in front of the capture pin of any hop under 3.2 ps. A gate's
+spare gate's fastest delay in the library. On the pin where a hop under
+3.2 ps enters the patch it puts a chain of the clusters' ``HB1xp67`` cells,
+as many as the estimate needs; the short hops share the free cells within
+50 um of their entries, and the mapping stops with their figures when no
+choice of them serves every hop. A gate's
 place is drawn to the drivers of the layout nets that it reads, and a
 mending gate to its register's pin, since the register's old paths pass it.
 After routing, the stage reads setup and hold through every pin of the
