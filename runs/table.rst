@@ -386,3 +386,14 @@ area without fill.
      - 16,525, 16,549, 15,645, 15,774, 16,044, 16,044, 16,125, 16,125
      - 2,601, 2,605, 2,533, 2,562, 2,576, 2,576, 2,580, 2,580
      - ``33_release_1_6.rst``
+   * - 34
+     - c544077 to 397840a
+     - release 1.6.1 from a clean checkout: the hold step's delay-cell chains (row H2's case laid out: six cells, 129.3 ps of hold at FF at the new flop) and the interface text; all eight signed off, 112 of 112 project checks, eight DEFs unchanged
+     - +58.4, +58.5, +37.8, +24.4, +52.0, +52.2, +37.2, +37.2 (sign-off)
+     - 0
+     - +3.2, +3.4, +5.5, +5.3, +7.8, +7.6, +9.2, +9.2 (sign-off, FF)
+     - 0
+     - 0
+     - 16,525, 16,549, 15,645, 15,774, 16,044, 16,044, 16,125, 16,125
+     - 2,601, 2,605, 2,533, 2,562, 2,576, 2,576, 2,580, 2,580
+     - ``34_release_1_6_1.rst``
